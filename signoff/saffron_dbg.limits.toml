@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                     # ceiling: twice the planned 31,000 cells
+cells = 27000                     # sign-off allows 1.5 times this, about twice the 20,089 cells of the frozen netlist
 
 [limits]
 ir_drop_pct = 1.6                 # 2% of 1.2 V at 1.25 x peak draw, held at the peak workload's own power
@@ -67,3 +67,8 @@ min = 1.0
 [[goal]]
 figure = "bench_buffer_words_per_cycle"
 min = 1.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 2411000                     # 1,892.64 x 1,273.86 um die: 56% and 1.5:1 of the frozen netlist
