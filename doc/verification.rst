@@ -35,6 +35,73 @@ run                          what it checks
 ``test=random +seed=2``
 ===========================  ==============================================================
 
+SRAM enables
+------------
+
+The specification allows no enabled bank in idle or watch-only, and at most one enabled
+segment in any cycle while tracing. The bench checks this at the pins of the twelve banks in
+every clk_sys cycle of every run, from the end of the power-on sequence to the verdict. A bank
+counts as enabled while its ``A_MEN`` or ``A_BIST_MEN`` is high or unknown. ``A_WEN`` and
+``A_REN`` are shared by all twelve banks, and the kit's datasheet gives no operation while
+``A_MEN`` is low, so they count only in idle and watch-only, where every enable pin of every
+bank must stay low.
+
+===============================  ==============================================================
+run                              rule
+===============================  ==============================================================
+``test=idle``, ``test=watch``    no bank enabled, and every read and write enable low
+``test=mbist``                   ``A_MEN`` low on every bank while any bank has ``A_BIST_EN``
+                                 high, and the rule below in the other cycles
+every other run                  the enabled banks lie in one segment
+===============================  ==============================================================
+
+MBIST enables all twelve banks and is not tracing, so the cycles with ``A_BIST_EN`` high are
+left out of the segment rule. A trace start or a readout during MBIST would show there as
+``A_MEN`` high. A readout enables one bank, so the segment rule holds in every cycle of the
+other runs, and we apply it to the whole run rather than only between a trace start and the
+end of its flush, which the bench cannot see cycle by cycle.
+
+The bench may not name anything inside the design, and sign-off counts a ``bind`` in its
+files as reaching inside. The banks are therefore simulated by ``tb/sram_bank_model.sv``, a
+model of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` that wraps the kit's behavioural core unchanged
+and writes its enable pins into a package of the bench. Each bank takes its number from its
+instance name (``u_bank_<segment>_<column>``), which the RTL and the flattened netlists share.
+The sign-off configuration must name this file as the macro's model. Without it, or with a
+bank that does not report, every run fails at its start with "SRAM enables cannot be checked".
+
+Each run prints ``FIGURE sram_checked_cycles`` and ``FIGURE sram_enabled_cycles``, the cycles
+checked and those with a bank enabled outside MBIST. The figures were the same on the RTL, on
+the synthesized netlist and on a routed netlist, from sign-off's three random starts and from
+all ones, and no cycle failed.
+
+=========================  ==============  ==============  ===========
+run                        cycles checked  banks enabled   under MBIST
+=========================  ==============  ==============  ===========
+``test=workload``          10,336          1,709           0
+``test=watch``             5,454           0               0
+``test=idle``              3,230           0               0
+``test=mbist``             12,415          13              11,266
+``test=jtag``              48,760          31              0
+``test=window``            12,328          0               0
+``test=trace``             31,188          2,905           0
+``test=halt``              40,704          0               0
+``test=resets``            44,385          34              0
+``test=random +seed=1``    3,763           21              0
+``test=random +seed=2``    3,763           317             0
+=========================  ==============  ==============  ===========
+
+To see the check fail, we gave a scratch copy of the RTL a second segment enable: bank 4
+(segment 1, column 0) took ``bank_men[4] | bank_men[0]`` on its ``A_MEN``, so every access to
+bank 0 also enabled a bank of segment 1. Seven runs failed, the first in ``test=trace`` at the
+first trace word, while the RTL's own ownership assertions stayed quiet because they read the
+enables ahead of the bank instances::
+
+  ERROR 5692.1 ns cycle 683: SRAM banks 01f enabled, in segments 011 (A_MEN 01f, A_BIST_MEN 000)
+
+A second copy with ``A_MEN`` of bank 5 tied high failed ``test=idle`` at the first cycle
+checked (cycle 353, "SRAM enabled in idle: banks 020 enabled"). Neither change is in the RTL.
+Coverage, mutants and the power workload have not been run with the bank model yet.
+
 Mutants
 -------
 

@@ -8,6 +8,8 @@ gds = "build/backend/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+# The kit's behavioural core, with each bank's enables reported to the bench's SRAM check.
+model = "tb/sram_bank_model.sv"
 
 # MODES
 [[mode]]

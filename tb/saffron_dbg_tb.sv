@@ -1,6 +1,36 @@
 // Self-checking top-level testbench of saffron_dbg on its ports.
 `timescale 1ns/1ps
 
+// SRAM BANK ENABLES
+// Written by the bank model in tb/sram_bank_model.sv, which sign-off simulates in place of
+// the kit's model of RM_IHPSG13_1P_512x32_c2_bm_bist, in RTL and netlist runs alike.
+package saffron_dbg_tb_banks;
+  logic [11:0] memory_enable = '0;     // A_MEN
+  logic [11:0] bist_enable = '0;       // A_BIST_MEN
+  logic [11:0] bist_mode = '0;         // A_BIST_EN
+  logic [11:0] access_enable = '0;     // A_WEN, A_REN, A_BIST_WEN or A_BIST_REN
+  int          models [12] = '{default: 0};
+  int          unknown_models = 0;     // instance name gives no bank
+
+  // Bank 4*segment+column is the instance u_bank_<segment>_<column>. The flattened netlists
+  // keep that part of the name.
+  function automatic int enroll(string path);
+    int bank;
+    bank = -1;
+    for (int i = 0; i + 9 < path.len(); i++) begin
+      if (path.substr(i, i + 6) == "u_bank_" && path.getc(i + 8) == "_") begin
+        int segment, column;
+        segment = int'(path.getc(i + 7)) - int'("0");
+        column = int'(path.getc(i + 9)) - int'("0");
+        if (segment >= 0 && segment < 3 && column >= 0 && column < 4) bank = 4 * segment + column;
+      end
+    end
+    if (bank < 0) unknown_models++;
+    else models[bank]++;
+    return bank;
+  endfunction
+endpackage
+
 module saffron_dbg_tb;
 
   // CONSTANTS
@@ -331,6 +361,93 @@ module saffron_dbg_tb;
       fail($sformatf("mbox_hrdata outside a window read: %08h", mbox_hrdata));
     end
   end
+
+  // SRAM ENABLES
+  // A bank is enabled while its A_MEN or A_BIST_MEN is high or unknown. A_WEN and A_REN are
+  // shared by all twelve banks and do nothing while A_MEN is low, so only idle and watch-only
+  // hold them low as well.
+  localparam int SRAM_NONE = 0, SRAM_SEGMENT = 1, SRAM_MBIST = 2;
+
+  int sram_rule = SRAM_SEGMENT;
+  bit sram_checking = 0;
+  int sram_checked_cycles = 0;
+  int sram_enabled_cycles = 0;
+  int sram_mbist_cycles = 0;
+  int sram_errors = 0;
+
+  function automatic void sram_fail(string message);
+    sram_errors++;
+    if (sram_errors <= 5) begin
+      fail(message);
+    end
+  endfunction
+
+  always @(negedge clk_sys) begin
+    if (sram_checking) begin
+      logic [11:0] enabled;
+      logic [11:0] accessed;
+      logic [2:0]  segments;
+      bit          mbist;
+      for (int bank = 0; bank < 12; bank++) begin
+        enabled[bank] = saffron_dbg_tb_banks::memory_enable[bank] !== 1'b0 ||
+                        saffron_dbg_tb_banks::bist_enable[bank] !== 1'b0;
+        accessed[bank] = saffron_dbg_tb_banks::access_enable[bank] !== 1'b0;
+      end
+      for (int segment = 0; segment < 3; segment++) begin
+        segments[segment] = |enabled[4 * segment +: 4];
+      end
+      mbist = sram_rule == SRAM_MBIST && (|saffron_dbg_tb_banks::bist_mode) === 1'b1;
+      sram_checked_cycles++;
+
+      if (mbist) begin
+        sram_mbist_cycles++;
+        if (saffron_dbg_tb_banks::memory_enable !== 12'h0) begin
+          sram_fail($sformatf("A_MEN %03h while MBIST has A_BIST_EN high", saffron_dbg_tb_banks::memory_enable));
+        end
+      end else if (sram_rule == SRAM_NONE) begin
+        if (enabled != 12'h0 || accessed != 12'h0) begin
+          sram_fail($sformatf("SRAM enabled in %s: banks %03h enabled, %03h with a read or write enable",
+                              test_name, enabled, accessed));
+        end
+      end else begin
+        if (enabled != 12'h0) sram_enabled_cycles++;
+        if ($countones(segments) > 1) begin
+          sram_fail($sformatf("SRAM banks %03h enabled, in segments %03b (A_MEN %03h, A_BIST_MEN %03h)",
+                              enabled, segments, saffron_dbg_tb_banks::memory_enable,
+                              saffron_dbg_tb_banks::bist_enable));
+        end
+      end
+    end
+  end
+
+  task automatic sram_start();
+    int found;
+    found = 0;
+    for (int bank = 0; bank < 12; bank++) begin
+      if (saffron_dbg_tb_banks::models[bank] == 1) found++;
+    end
+    if (found != 12 || saffron_dbg_tb_banks::unknown_models != 0) begin
+      fail($sformatf("SRAM enables cannot be checked: %0d of 12 banks report from the bank model, %0d models without a bank",
+                     found, saffron_dbg_tb_banks::unknown_models));
+    end
+    case (test_name)
+      "idle", "watch": sram_rule = SRAM_NONE;
+      "mbist":         sram_rule = SRAM_MBIST;
+      default:         sram_rule = SRAM_SEGMENT;
+    endcase
+    sram_checking = 1;
+  endtask
+
+  task automatic sram_stop();
+    sram_checking = 0;
+    if (sram_errors > 0) begin
+      fail($sformatf("%0d cycles with SRAM enables against the rule", sram_errors));
+    end
+    $display("SRAM enables: %0d cycles checked, %0d with banks enabled, %0d under MBIST, %0d failing",
+             sram_checked_cycles, sram_enabled_cycles, sram_mbist_cycles, sram_errors);
+    $display("FIGURE sram_checked_cycles %0d", sram_checked_cycles);
+    $display("FIGURE sram_enabled_cycles %0d", sram_enabled_cycles);
+  endtask
 
   // JTAG HOST
   typedef enum logic [3:0] {
@@ -2166,6 +2283,7 @@ module saffron_dbg_tb;
     rst_sys_n = 1'b1;
     jtag_reset(2);
     host_start();
+    sram_start();
 
     case (test_name)
       "workload": test_workload();
@@ -2186,6 +2304,7 @@ module saffron_dbg_tb;
 
   task automatic finish();
     cpu_idle(4);
+    sram_stop();
     if (errors == 0) begin
       $display("test %s done at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
