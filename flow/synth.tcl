@@ -20,6 +20,13 @@ read_liberty -lib -ignore_miss_dir -setattr blackbox $sram_lib_slow
 read_slang --keep-hierarchy --ignore-assertions -D SYNTHESIS --top $design_top {*}$rtl_files
 hierarchy -check -top $design_top
 
+# COMPARATOR ADDRESS COPIES
+# Every comparator pair reads its own copy of the data phase address. Without the keep
+# attribute, register merging folds the copies back into one register that drives all
+# twelve comparators across the logic region, and the far match paths miss setup.
+yosys proc
+setattr -set keep 1 {*}$synth_kept_registers
+
 # COARSE SYNTHESIS, HIERARCHICAL
 synth -top $design_top -run :fine
 design -save coarse

@@ -1,5 +1,7 @@
 // Bus capture: registers the observed AHB-Lite port and forms one completed transaction per cycle.
-module dbg_bus_capture (
+module dbg_bus_capture #(
+  parameter int COMPARE_COPIES = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -14,6 +16,7 @@ module dbg_bus_capture (
   input  logic        bus_hready,
   output logic        txn_valid,
   output logic [31:0] txn_addr,
+  output logic [COMPARE_COPIES-1:0][31:0] compare_addr,  // txn_addr, one copy a comparator pair
   output logic        txn_write,
   output logic [2:0]  txn_size,
   output logic [3:0]  txn_prot,
@@ -106,11 +109,13 @@ module dbg_bus_capture (
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       txn_addr <= '0;
+      compare_addr <= '0;
       txn_write <= 1'b0;
       txn_size <= '0;
       txn_prot <= '0;
     end else if (hready_q) begin
       txn_addr <= address_q;
+      compare_addr <= {COMPARE_COPIES{address_q}};
       txn_write <= write_q;
       txn_size <= size_q;
       txn_prot <= prot_q;

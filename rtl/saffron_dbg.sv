@@ -81,13 +81,16 @@ module saffron_dbg #(
   // BUS CAPTURE
   logic        txn_valid;
   logic [31:0] txn_addr;
+  logic [N_ADDR_CMP/2-1:0][31:0] compare_addr;
   logic        txn_write;
   logic [2:0]  txn_size;
   logic [3:0]  txn_prot;
   logic [31:0] txn_wdata;
   logic [31:0] txn_rdata;
 
-  dbg_bus_capture u_capture (
+  dbg_bus_capture #(
+    .COMPARE_COPIES (N_ADDR_CMP / 2)
+  ) u_capture (
     .clk           (clk_sys),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -102,6 +105,7 @@ module saffron_dbg #(
     .bus_hready    (bus_hready),
     .txn_valid     (txn_valid),
     .txn_addr      (txn_addr),
+    .compare_addr  (compare_addr),
     .txn_write     (txn_write),
     .txn_size      (txn_size),
     .txn_prot      (txn_prot),
@@ -129,7 +133,7 @@ module saffron_dbg #(
       .scan_en   (scan_en),
       .debug_en  (debug_en),
       .txn_valid (txn_valid),
-      .txn_addr  (txn_addr),
+      .txn_addr  (compare_addr[k/2]),
       .txn_write (txn_write),
       .txn_prot  (txn_prot),
       .cfg_value (cfg_acmp_value[32*k +: 32]),
