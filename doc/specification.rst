@@ -670,8 +670,11 @@ test, and is listed in the run records with that reason.
 Floorplan
 ---------
 
-The die is derived from the synthesized area at 56% starting utilization and an aspect of
-1.5:1, with the long edges north and south.
+The die was derived at RTL freeze from the synthesized area at 56% starting utilization and an
+aspect of 1.5:1, with the long edges north and south. It is fixed from then on. The floorplan
+takes the die below as given rather than recomputing it from a later netlist, so that an RTL
+change moves no edge, and the floorplan report gives the utilization that
+results.
 
 * Area: the frozen netlist's 351,770 um2 of cells and 956,639 um2 of banks (twelve of
   416.64 x 191.34 um) need 2,336,445 um2 of core at 56%. At 1.5:1 the core is

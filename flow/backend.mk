@@ -62,12 +62,12 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_STAMPS)/route.sha | $(BACKEND_LOGS)
 	$(OPENROAD) flow/route.tcl > $(BACKEND_LOGS)/route.log
 
 # ECO
-# Repair of slew, fanout, setup and hold on extracted parasitics, rerouting only the
-# nets of the changed cells.
+# Steps of repair on sign-off's parasitics, each rerouting only the nets of its changed
+# cells and kept only if no other class of figures gets worse.
 eco: $(BACKEND_DIR)/eco.odb
 
 $(BACKEND_STAMPS)/eco.sha: $(BACKEND_DIR)/route.odb FORCE | $(BACKEND_STAMPS)
-	$(STAMP) $@ $< flow/eco.tcl flow/eco_extract.tcl $(BACKEND_COMMON) $(MODE_SDC)
+	$(STAMP) $@ $< flow/eco.tcl flow/eco_extract.tcl flow/eco_step.tcl flow/eco_measure.tcl flow/corner_spef.py flow/config.tcl@ECO $(BACKEND_COMMON) $(MODE_SDC)
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_STAMPS)/eco.sha | $(BACKEND_LOGS)
 	$(OPENROAD) flow/eco.tcl > $(BACKEND_LOGS)/eco.log
@@ -76,7 +76,7 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_STAMPS)/eco.sha | $(BACKEND_LOGS)
 final: $(BACKEND_DIR)/final.gds
 
 $(BACKEND_STAMPS)/final.sha: $(BACKEND_DIR)/eco.odb FORCE | $(BACKEND_STAMPS)
-	$(STAMP) $@ $< flow/final.tcl scripts/stream_gds.py $(BACKEND_COMMON) $(MODE_SDC)
+	$(STAMP) $@ $< flow/final.tcl flow/final_report.tcl flow/corner_spef.py scripts/stream_gds.py $(BACKEND_COMMON) $(MODE_SDC)
 
 $(BACKEND_DIR)/final.gds: $(BACKEND_STAMPS)/final.sha | $(BACKEND_LOGS)
 	PYTHON_EXE=$(KLAYOUT_PYTHON) $(OPENROAD) flow/final.tcl > $(BACKEND_LOGS)/final.log
@@ -87,7 +87,7 @@ check-topmetal2: $(BACKEND_DIR)/final.gds
 
 check-clock-slew: $(BACKEND_DIR)/final.gds
 	for mode in $(MODES); do \
-	  CHECK_MODE=$$mode CHECK_ODB=$(BACKEND_DIR)/final.odb CHECK_SPEF=$(BACKEND_DIR)/final.spef \
+	  CHECK_MODE=$$mode CHECK_ODB=$(BACKEND_DIR)/final.odb CHECK_SPEF=$(BACKEND_DIR)/final \
 	    $(OPENROAD) scripts/check_clock_slew.tcl > $(BACKEND_LOGS)/check_clock_slew_$$mode.log || status=1; \
 	  grep '^check_clock_slew' $(BACKEND_LOGS)/check_clock_slew_$$mode.log || { tail -n 5 $(BACKEND_LOGS)/check_clock_slew_$$mode.log; status=1; }; \
 	done; exit $${status:-0}

@@ -272,3 +272,94 @@ proc balance_port_registers {clock inputs outputs tolerance_ns} {
   }
   puts "balance_port_registers: $cells cells inserted"
 }
+
+# FAR CLOCK LEAVES
+# The tree builder can leave a small gated tree's leaf buffer far from its registers: in
+# route-02 one tck leaf drove four flops 550 um away, 290 ps of slew at typical. A leaf
+# buffer is moved to the middle of its registers, and a repeater goes halfway along a long
+# wire from the level above.
+proc place_clock_leaves {limit_um repeat_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set repeaters 0
+  foreach driver [clock_drivers] {
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {![llength $sinks]} continue
+    set leaf 1
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $sinks {
+      if {![[$inst getMaster] isSequential]} { set leaf 0; break }
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {!$leaf} continue
+    set x [expr {round($sum_x / [llength $sinks])}]
+    set y [expr {round($sum_y / [llength $sinks])}]
+    lassign [$buffer getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < $limit_um * $dbu} continue
+    $buffer setLocation $x $y
+    incr moved
+    set input [$buffer findITerm A]
+    set source [[$input getNet] getFirstOutput]
+    if {$source eq "NULL"} continue
+    lassign [[$source getInst] getLocation] source_x source_y
+    if {abs($x - $source_x) + abs($y - $source_y) < $repeat_um * $dbu} continue
+    set location [list [expr {($x + $source_x) / 2.0 / $dbu}] [expr {($y + $source_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$buffer getName]/A] -location $location \
+      -buffer_name clock_repeater -net_name clock_repeater
+    incr repeaters
+  }
+  puts "place_clock_leaves: $moved leaf buffers moved, $repeaters repeaters inserted"
+}
+
+# EXTRACTED TIMING
+# Sign-off's parasitics, one SPEF a corner. The constraints are read after them, because
+# the port budgets take their reference register from the propagated arrivals.
+proc load_extracted {odb spef_prefix {mode func}} {
+  read_db $odb
+  read_libraries
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
+  }
+  read_mode_constraints $mode
+  set_parasitic_estimates
+  set_routing_resources
+  apply_dont_use
+}
+
+# The figures that sign-off judges: setup at slow, hold at fast, and the pins over their
+# slew, capacitance and fanout limits at either corner, counted from the violator report
+# (the timer's own counters crash on fanout in this build).
+proc signoff_figures {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set counts [dict create slew 0 capacitance 0 fanout 0]
+  set class ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> name]} {
+      set class $name
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$class eq ""} {
+        error "signoff_figures: violation outside a section: $line"
+      }
+      dict incr counts $class
+    }
+  }
+  return [dict create \
+    setup [format %.3f [sta::worst_slack -max -scene slow]] \
+    setup_tns [format %.3f [sta::total_negative_slack -max -scene slow]] \
+    hold [format %.3f [sta::worst_slack -min -scene fast]] \
+    hold_tns [format %.3f [sta::total_negative_slack -min -scene fast]] \
+    {*}$counts]
+}

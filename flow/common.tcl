@@ -27,21 +27,35 @@ proc read_mode_constraints {mode} {
   }
 }
 
-# Layer resistance and capacitance per um, from the kit's correlation for this flow's
-# estimates. Metal1 capacitance is kept just above zero because the correlated value is negative.
-proc set_parasitic_estimates {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_layer_rc -via Via1 -resistance 2.0E-3
-  set_layer_rc -via Via2 -resistance 2.0E-3
-  set_layer_rc -via Via3 -resistance 2.0E-3
-  set_layer_rc -via Via4 -resistance 2.0E-3
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+# PARASITIC ESTIMATES
+# Layer resistance and capacitance per um from the kit's correlation for this flow. Sign-off
+# scales the capacitance of its one extraction by 1.12 at slow and 0.88 at fast, so the
+# estimates take the same factors. Metal1 capacitance is kept just above zero because the
+# correlated value is negative. Via resistance per cut is the technology LEF's, as in the
+# extraction.
+set corner_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88 default 1.0]  ;# default: a session without define_corners, typical
+
+proc set_parasitic_estimates {{corners {slow fast}}} {
+  global corner_cap_scale
+  set layers {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+  }
+  foreach corner $corners {
+    set scale [dict get $corner_cap_scale $corner]
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance 20.0E-3
+    }
+    set_layer_rc -corner $corner -via TopVia1 -resistance 4.0E-3
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  }
 }
 
 proc set_routing_resources {} {

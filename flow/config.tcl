@@ -10,10 +10,14 @@ set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_cell RM_IHPSG13_1P_512x32_c2_bm_bist
 set sram_lef $pdk_ref/sg13g2_sram/lef/$sram_cell.lef
+# The cell timing is the Liberty that sign-off reads, the flow platform's copy of the kit's
+# library (revision 0.1.3). The kit's own revision 0.1.4 has other delay tables and read
+# paths up to 0.14 ns slower, which repair then chased in vain.
+set platform_lib [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2/lib
 set cell_libs [dict create \
-  slow $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  typ  $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  fast $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  slow $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typ  $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set sram_libs [dict create \
   slow $pdk_ref/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib \
   typ  $pdk_ref/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib \
@@ -39,8 +43,13 @@ set synth_abc_load_ff 6.0
 set synth_tie_high {sg13g2_tiehi L_HI}
 set synth_tie_low {sg13g2_tielo L_LO}
 set synth_flop_dont_use {sg13g2_sdf* sg13g2_dfrbp_2}
+set synth_kept_registers {dbg_bus_capture*/w:compare_addr %ci1:+[Q] dbg_bus_capture*/w:compare_addr %d}
 
 # FLOORPLAN
+# The die is fixed at RTL freeze, from 56% utilization and 1.5:1 on the frozen netlist, so
+# that a later netlist change moves no edge. The floorplan reports the utilization that results.
+set fp_die_width 1892.64
+set fp_die_height 1273.86
 set fp_utilization 0.56
 set fp_aspect 1.5                    ;# width over height
 set fp_core_margin 10.0              ;# die edge to core, room for the TopMetal1 edge links
@@ -92,5 +101,17 @@ set place_timing_driven 1
 # global route of the placement overflowed three times as much.
 set place_routability_driven 1
 set place_setup_margin 0.05
+set place_bank_input_driver sg13g2_buf_4
 set place_jtag_inputs {jtag_tms jtag_tdi}     ;# half-cycle inputs, registers fixed at the pins
 set place_jtag_outputs {jtag_tdo jtag_tdo_oe}
+
+# ECO
+# Steps run in this order on the routed database, each on sign-off's parasitics.
+set eco_steps {electrical setup hold electrical}
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_clock_slew_target 0.14      ;# ns at slow on extracted wires
+set eco_setup_margin 0.03
+set eco_hold_margin 0.03
+set eco_antenna_rounds 3
+set eco_tolerance_ns 0.01            ;# slack lost in another class that still counts as equal

@@ -8,6 +8,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8               ;# Liberty's fanout limit of 8 binds the leaves too
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+set cts_leaf_distance 80             ;# um from a leaf buffer to the middle of its registers
+set cts_repeater_distance 400        ;# um of wire from the level above that gets a repeater
 set cts_clock_slew_target 0.10       ;# ns at slow on placement estimates
 set tdo_flops {}
 
@@ -91,7 +93,9 @@ detailed_placement
 # absorbs, and only the port registers are brought to the mean arrival afterwards. The tree
 # is built without non-default rules, because under congestion the global router drops
 # them one net a round and ran for over a quarter of an hour without ending.
-set_wire_rc -clock -layer Metal4
+foreach corner {slow fast} {
+  set_wire_rc -corner $corner -clock -layer Metal4
+}
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
@@ -125,6 +129,16 @@ insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $tree_loads \
   -location [list [expr {double($x) / $dbu}] [expr {double($core_top - 4 * $row_height) / $dbu}]] \
   -buffer_name tck_tree_buffer -net_name tck_tree
 split_clock_fanout $cts_cluster_size
+
+# SCAN ENABLE AFTER GATE CLONING
+# The tree builder clones crowded clock gates, and each clone hangs its test enable on a
+# scan enable buffer that already drives eight pins. The resizer leaves that tree alone
+# while scan_en is held by case analysis, so the hold is released for one repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+place_clock_leaves $cts_leaf_distance $cts_repeater_distance
 
 # PORT REGISTERS AND SLEW
 estimate_parasitics -placement

@@ -1,70 +1,61 @@
 source flow/backend.tcl
 
-# EXTRACTED STARTING POINT
-# Extraction drops the router's patches from the database it runs on, so it runs in a
-# session of its own. The rules are nominal only, and sign-off takes 1.12 times their
-# capacitance at the slow corner, so the setup margin below covers that difference.
-exec openroad -no_init -no_splash -exit flow/eco_extract.tcl >@ stdout 2>@ stderr
-set ::clock_tree_built 1
-load_checkpoint $backend_dir/route.odb
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-foreach corner {slow fast} {
-  read_spef -corner $corner $backend_dir/eco_start.spef
-}
-report_stage_timing "eco, before repair"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Each step is a session on the last accepted database, on parasitics extracted afresh with
+# sign-off's rules. A step is kept only if no other class of figures gets worse.
+set eco_dir $backend_dir/eco
+file delete -force $eco_dir
+file mkdir $eco_dir
 
-# CELLS BEFORE THE REPAIR
-set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc run_session {script args} {
+  exec env {*}$args openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
 }
 
-# REPAIR
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_clock_slew 0.17
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.02
-detailed_placement
+proc measure {odb label} {
+  global eco_dir
+  set spef $eco_dir/$label
+  run_session flow/eco_extract.tcl ECO_ODB=$odb ECO_SPEF=$spef
+  run_session flow/eco_measure.tcl ECO_ODB=$odb ECO_SPEF=$spef ECO_LABEL=$label ECO_FIGURES=$eco_dir/$label.figures
+  set file [open $eco_dir/$label.figures]
+  set figures [string trim [read $file]]
+  close $file
+  puts "eco $label: $figures"
+  return [list $spef $figures]
+}
 
-# Nets of new, resized or moved cells lose their old wires, so the router takes them afresh.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+# A class is worse when it gains a failing pin or loses slack beyond the tolerance.
+proc worse {before after class} {
+  global eco_tolerance_ns
+  set old [dict get $before $class]
+  set new [dict get $after $class]
+  if {$class in {slew capacitance fanout}} {
+    return [expr {$new > $old}]
   }
+  return [expr {$new < min(0.0, $old) - $eco_tolerance_ns}]
 }
-puts "eco: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
 
-# DETAILED ROUTE AND ANTENNAS
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $backend_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [check_antennas -report_file $backend_dir/eco_antenna.rpt]
-if {$violations > 0} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_placement
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $backend_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [check_antennas -report_file $backend_dir/eco_antenna.rpt]
+set current $backend_dir/route.odb
+lassign [measure $current start] spef figures
+set index 0
+foreach step $eco_steps {
+  incr index
+  set label step$index-$step
+  run_session flow/eco_step.tcl ECO_ODB=$current ECO_SPEF=$spef ECO_STEP=$step ECO_OUT=$eco_dir/$label
+  lassign [measure $eco_dir/$label.odb $label] new_spef new_figures
+  set target [dict get {electrical slew setup setup hold hold} $step]
+  set rejected {}
+  foreach class {setup hold slew capacitance fanout} {
+    if {$class ne $target && [worse $figures $new_figures $class]} {
+      lappend rejected $class
+    }
+  }
+  if {[llength $rejected]} {
+    puts "eco $label: rejected, worse in $rejected"
+    continue
+  }
+  puts "eco $label: kept"
+  set current $eco_dir/$label.odb
+  set spef $new_spef
+  set figures $new_figures
 }
-puts "antenna violations after the eco: $violations"
-global_connect
-save_checkpoint eco
+puts "eco result: $figures"
+file copy -force $current $backend_dir/eco.odb

@@ -36,10 +36,7 @@ exec $::env(PYTHON_EXE) scripts/stream_gds.py $backend_dir/final.def $backend_di
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $backend_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $backend_dir/final.spef
-}
-report_stage_timing "final, extracted"
-report_clock_arrivals clk_sys bus_* {mbox_* halt dma_freeze timer_freeze}
-report_clock_arrivals tck {jtag_tms jtag_tdi} {jtag_tdo jtag_tdo_oe}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+exec /usr/bin/python3 flow/corner_spef.py $backend_dir/final.spef $backend_dir/final >@ stdout 2>@ stderr
+
+# The report reads the written database again, with sign-off's corner parasitics.
+exec openroad -no_init -no_splash -exit flow/final_report.tcl >@ stdout 2>@ stderr

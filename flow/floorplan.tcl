@@ -47,18 +47,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) / $fp_utilization}]
-set core_width [expr {ceil(sqrt($core_target * $fp_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
+set margin_x [expr {ceil($fp_core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($fp_core_margin / $row_height) * $row_height}]
+set die_width $fp_die_width
+set die_height $fp_die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set core_area [expr {$core_width * $core_height}]
 set sram_gap [expr {2 * $fp_sram_halo}]
 set band_height [expr {$fp_sram_rows * $sram_height + ($fp_sram_rows - 1) * $fp_row_channel}]
 set channel_width [expr {$core_width - $fp_sram_columns * $sram_width - 2 * $sram_gap}]
 # Margins are whole sites across and whole rows up, so that rows and tracks share the die origin.
-set margin_x [expr {ceil($fp_core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($fp_core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 
 set report [open $flow_dir/floorplan.txt w]
 proc report_line {text} {
@@ -68,8 +67,7 @@ proc report_line {text} {
 }
 report_line [format "standard cells           %8d cells  %12.1f um2" $cell_count $cell_area]
 report_line [format "SRAM macros              %8d        %12.1f um2  (%.2f x %.2f um)" [llength $macros] $macro_area $sram_width $sram_height]
-report_line [format "core at %.0f%%             %23.1f um2" [expr {100 * $fp_utilization}] $core_target]
-report_line [format "core at %.1f:1            %10.2f x %.2f um  (%.1f um2, %.3f:1)" $fp_aspect $core_width $core_height $core_area [expr {$core_width / $core_height}]]
+report_line [format "core                     %10.2f x %.2f um  (%.1f um2, %.3f:1)" $core_width $core_height $core_area [expr {$core_width / $core_height}]]
 report_line [format "die                      %10.2f x %.2f um  (margins %.2f and %.2f um)" $die_width $die_height $margin_x $margin_y]
 report_line [format "utilization              %22.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 report_line [format "central channel          %10.2f um = %.2f - %d x %.2f (banks) - 2 x %.2f (column gaps)" \

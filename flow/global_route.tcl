@@ -1,7 +1,7 @@
 source flow/backend.tcl
 set ::clock_tree_built 1
 load_checkpoint $backend_dir/cts_shift.odb
-set route_worst_setup_ns -0.4        ;# below this, detailed routing is not started
+set route_worst_setup_ns -0.1        ;# ns at slow on the global route estimate; below this, detailed routing is not started
 set route_iterations 100
 set route_setup_margin 0.05
 set route_hold_margin 0.05

@@ -10,7 +10,7 @@ define_corners $corner
 read_liberty -corner $corner [dict get $cell_libs $corner]
 read_liberty -corner $corner [dict get $sram_libs $corner]
 read_mode_constraints $mode
-set_parasitic_estimates
+set_parasitic_estimates $corner
 estimate_parasitics -placement
 
 # PATHS

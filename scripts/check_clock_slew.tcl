@@ -1,7 +1,7 @@
 source flow/common.tcl
 set mode $::env(CHECK_MODE)
 set odb_file $::env(CHECK_ODB)
-set spef_file $::env(CHECK_SPEF)
+set spef_prefix $::env(CHECK_SPEF)     ;# PREFIX_CORNER.spef, capacitance scaled as sign-off scales it
 set check_corners {slow typ fast}
 
 # CLOCK-PATH LIMITS
@@ -36,7 +36,7 @@ foreach corner $check_corners {
 set ::clock_tree_built 1
 read_mode_constraints $mode
 foreach corner $check_corners {
-  read_spef -corner $corner $spef_file
+  read_spef -corner $corner ${spef_prefix}_$corner.spef
 }
 if {![llength $clock_path_limits]} {
   puts "check_clock_slew: mode $mode sets no set_max_transition -clock_path, so there is nothing to hold the tree to: FAIL"

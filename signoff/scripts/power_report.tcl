@@ -17,7 +17,7 @@ if {$::env(POWER_SPEF) ne ""} {
   puts "parasitics: $::env(POWER_SPEF)"
 } elseif {$::env(POWER_ODB) ne ""} {
   source flow/common.tcl
-  set_parasitic_estimates
+  set_parasitic_estimates default
   # Clock nets get no wire estimate while their clocks are ideal.
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
