@@ -28,4 +28,5 @@ signoff: backend views
 	$(SYSTEM_PYTHON) signoff/scripts/scan_shift_sim.py $(FINAL_NETLIST) || status=1; \
 	$(SYSTEM_PYTHON) signoff/scripts/power_workloads.py $(BACKEND_DIR)/final.odb --spef $(BACKEND_DIR)/final.spef || status=1; \
 	$(MAKE) check-clock-slew || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $${status:-0}

@@ -1,86 +1,404 @@
 Saffron-DBG integration notes
 =============================
 
-``saffron_dbg`` is a hard block with twelve SRAMs, its own power grid up to TopMetal1 and its
-pins on the die edge. These notes list what the chip must provide and what it must not assume.
-Port functions and budgets are in the Saffron-DBG specification, and the behaviour at the ports
-and registers is in the interface specification.
+``saffron_dbg`` is a hard block of 1,892.64 x 1,273.86 um with twelve SRAMs, its own power
+grid up to TopMetal1 and its pins on the die edge. It runs on ``clk_sys`` at 120 MHz and on
+the JTAG clock from the pad ring. These notes list what the chip must provide, what it may
+assume at each port and how to read the hand-off views. Port functions are in the Saffron-DBG
+specification (section Ports), and the behaviour at the ports and registers is in the
+Saffron-DBG interface specification.
 
-Hand-off views
---------------
+Every figure below that is taken from a layout comes from the final database of run route-02,
+which is not signed off (see the last section).
 
-=============  ========================================  ===========================
-view           file                                      written by
-=============  ========================================  ===========================
-layout         ``build/backend/final.gds``               ``make backend``
-netlist        ``build/backend/final.v``                 ``make backend``
-parasitics     ``build/backend/final.spef``              ``make backend`` (nominal)
-constraints    ``constraints/*.sdc``                     committed, one set per mode
-abstract       ``build/views/saffron_dbg.lef``           ``make views``
-timing models  ``build/views/saffron_dbg_CORNER.lib``    ``make views``
-=============  ========================================  ===========================
+Ports
+-----
 
-The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes over
-the block on TopMetal2 only. Its supply pins are the ten TopMetal1 edge bars. It carries no
-antenna figures, so the chip needs its own diodes at the nets that it joins to the block's
-pins.
+Budgets are the port delays of the block's constraints. A budget counts either from the mean
+clock arrival at the block's registers, as sign-off defines it, or from the clock pin. Inputs
+are driven by sg13g2_buf_2 and outputs load 20 fF in every mode. The slacks are sign-off's
+worst path per endpoint in route-02, setup at the slow corner and hold at the fast corner, in
+func mode except for the scan ports, whose setup is timed in shift only.
 
-The timing models (slow, typ and fast) are written in one session for each corner, in func
-mode, from the nominal parasitics, without the driving cell of the block's constraints and
-without derates or clock uncertainty, which the chip applies itself. The fast model uses the
-SRAM's 1.32 V, -55 C view, the nearest that the kit has. ``scripts/check_views.py`` compares
-the ports and directions of all four views with the final netlist and checks that each
-model has arcs on both clocks.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 23 16 12 12
 
-The views come from a routed design that is not signed off.
+   * - ports
+     - dir
+     - budget (max, min)
+     - counted from
+     - setup, slow
+     - hold, fast
+   * - **south edge**
+     -
+     -
+     -
+     -
+     -
+   * - ``clk_sys``
+     - in
+     - clock, 8.333 ns
+     -
+     -
+     -
+   * - ``rst_sys_n``
+     - in
+     - asynchronous, bound of 8.333 ns to its synchroniser
+     - the port
+     - 7.486 ns
+     - not checked
+   * - ``bus_haddr``, ``bus_htrans``, ``bus_hwrite``, ``bus_hsize``, ``bus_hburst``,
+       ``bus_hprot``, ``bus_hmastlock``, ``bus_hwdata``, ``bus_hrdata``, ``bus_hready``,
+       ``bus_hresp``
+     - in
+     - 4.2 ns, 0 ns
+     - ``clk_sys`` mean
+     - 0.254 ns
+     - 0.102 ns
+   * - ``mbox_hrdata[31:0]``
+     - out
+     - 3.7 ns, 0 ns
+     - ``clk_sys`` mean
+     - 1.374 ns
+     - 0.186 ns
+   * - ``halt``
+     - out
+     - 3.3 ns, 0 ns
+     - ``clk_sys`` mean
+     - 3.510 ns
+     - 0.326 ns
+   * - **east edge**
+     -
+     -
+     -
+     -
+     -
+   * - ``dma_freeze``, ``timer_freeze``
+     - out
+     - 3.3 ns, 0 ns
+     - ``clk_sys`` mean
+     - 3.904 ns
+     - 0.160 ns
+   * - **north edge**
+     -
+     -
+     -
+     -
+     -
+   * - ``jtag_tck``
+     - in
+     - clock, 50 ns or longer
+     -
+     -
+     -
+   * - ``jtag_trst_n``
+     - in
+     - asynchronous, bound of 25 ns to its synchroniser
+     - the port
+     - 23.879 ns
+     - not checked
+   * - ``jtag_tms``, ``jtag_tdi``
+     - in
+     - 22.5 ns, 0 ns after the falling edge
+     - ``jtag_tck`` pin
+     - 0.598 ns
+     - 24.520 ns
+   * - ``jtag_tdo``, ``jtag_tdo_oe``
+     - out
+     - 22.5 ns, 0 ns, launched on the falling edge
+     - ``jtag_tck`` pin
+     - 0.005 ns
+     - 25.316 ns
+   * - **west edge**
+     -
+     -
+     -
+     -
+     -
+   * - ``test_mode``
+     - in
+     - static
+     -
+     -
+     -
+   * - ``scan_en``, ``scan_in[7:0]``
+     - in
+     - 22.5 ns, 0 ns, ``scan_in[7]`` after the falling edge of TCK
+     - ``clk_sys`` mean, chain 7 ``jtag_tck`` mean
+     - 22.848 ns
+     - -0.009 ns
+   * - ``scan_out[7:0]``
+     - out
+     - 22.5 ns, 0 ns
+     - as ``scan_in``
+     - 23.746 ns
+     - 0.177 ns
 
-Clocks and resets
------------------
+The TMS and TDI hold figure is our own session's, because sign-off lists only the worst path
+at each endpoint, and no TAP flop's worst hold path starts at these pins. The JTAG ports are
+half-cycle paths both ways, with 1.0 ns inside the block (Saffron-DBG specification, section
+Budgets), so TDO is close to its limit at the slow corner. ``bus_hburst``, ``bus_hmastlock``, ``bus_hresp``, ``bus_htrans[0]`` and
+``bus_hprot[3:2]`` are observed but read by nothing, and they are ports so that the port list
+is the whole master port.
+
+The mean arrival that the budgets count from lies 2.511, 1.582 and 1.042 ns after the
+``clk_sys`` pin at the slow, typical and fast corners, and 1.547, 0.997 and 0.680 ns after the
+``jtag_tck`` pin, with sg13g2_buf_2 driving the pin. Most bus inputs enter a hold delay cell at
+the pin, because the capture registers are clocked that late. Each input loads its net with
+one cell, except that ``jtag_tck`` also feeds the inverter of the TDO branch, the resets also
+carry antenna diodes and the unread bus inputs feed nothing. The largest port loads are those
+of the resets (136 and 218 fF at the slow corner) and ``clk_sys`` (73 fF). The timing models
+give the load of every port.
+
+Clocks
+------
 
 * ``clk_sys`` runs at 120 MHz. ``jtag_tck`` comes from a pad at up to 20 MHz and is
-  asynchronous to it. The block contains its own clock gates, so the chip drives each clock
-  with one buffer and no gating.
-* ``jtag_trst_n`` must be asserted at power-on, together with ``rst_sys_n`` or before it
-  is released (for example by combining the pin with the chip's power-on reset). The tck
-  side of the mailbox FIFOs is otherwise in an undefined state while the clk_sys side runs.
-* Both resets may be asserted at any time, alone or together, for at least 2 cycles of their
-  own clock. Assertion is asynchronous and release is synchronised inside the block.
+  asynchronous to it. The two meet only in the mailbox FIFOs (Gray pointers through
+  synchronisers) and in the reset requests between the domains. The block's constraints bound
+  each direction to one ``clk_sys`` period without clock latency and drop its hold check. A
+  chip that reads the block by its timing model sees no path between the clocks.
+* In shift both clocks run at 20 MHz. MBIST runs on ``clk_sys`` alone.
+* The block contains its own clock gates and an inverted TCK branch for TDO. The chip drives
+  each clock pin with one buffer and no gating.
 
-Bus
----
+Resets
+------
 
-* The ``bus_`` inputs observe the CPU's AHB-Lite master port. Each input has one buffer at
-  the block's pin, so the load on the bus is one cell input per port.
+Both resets assert asynchronously and release through a two-flop synchroniser in their own
+domain. ``test_mode`` bypasses the synchronisers.
+
+================  =====================  ======================================================
+reset             minimum length         clears
+================  =====================  ======================================================
+``rst_sys_n``     2 ``clk_sys`` cycles   the whole ``clk_sys`` domain: configuration, trace,
+                                         buffer owner, MBIST, window, inbox and the ``clk_sys``
+                                         sides of both FIFOs. The TAP and its IR keep running.
+``jtag_trst_n``   2 TCK cycles           the TAP, its IR and the tck sides of both FIFOs.
+                                         Configuration, trace and the CPU's path are kept.
+================  =====================  ======================================================
+
+Five TCK cycles with TMS high reset the TAP as ``jtag_trst_n`` does. Each reset reaches the
+other domain as a request that is held until it is acknowledged, so neither needs cycles of
+the other clock, and the two may overlap in any way. The window takes a write in the first
+cycle after the synchroniser releases (2 ``clk_sys`` edges), and the host can push a packet
+word once bit 34 of the PACKET register reads 1.
+
+At power-on, ``jtag_trst_n`` must be asserted together with ``rst_sys_n`` or before
+``rst_sys_n`` is released, for example by combining the pin with the chip's power-on reset.
+Otherwise the tck sides of the FIFOs start in an unknown state that the ``clk_sys`` side reads.
+
+Bus and debug port
+------------------
+
 * The mailbox window is 16 bytes at ``WINDOW_BASE`` (default 0xE004_0000). The system's bus
   decoder must route window accesses to a slave that answers with zero wait states and OKAY,
-  and select ``mbox_hrdata`` as its read data. The block itself drives no ``HREADYOUT``.
-* ``bus_hburst``, ``bus_hmastlock``, ``bus_hresp`` and ``bus_htrans[0]`` are observed but not
-  used. They are ports so that the port list is the whole master port.
-
-Debug port
-----------
-
+  and select ``mbox_hrdata`` as its read data. The block drives no ``HREADYOUT``.
 * ``IDCODE`` is a parameter with a default of 0x1000_0001, which carries no manufacturer code.
   Chip integration sets the real value.
-* The JTAG pins must be placed on the north edge at the block's central channel. The budgets
-  of 45% of the TCK period each way are for the pad ring, measured at the block pins.
+* The JTAG pins lie on the north edge at the block's central channel.
 
 Test
 ----
 
-* ``scan_out`` carries chain data only in shift, and the chip must not use it otherwise.
-* ``test_mode`` is static. It bypasses the reset synchronisers so that scan can control the
-  resets.
-* Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 are on
-  ``clk_sys`` and chain 7 on ``jtag_tck``. Shift runs at 20 MHz with ``scan_en`` high, which
-  opens every clock gate.
-* MBIST is run by a packet from the host or the CPU. The chip needs no test pins for it.
+Every flop is a scan flop. Shift runs at 20 MHz with ``test_mode`` and ``scan_en`` high, and
+``scan_en`` opens every clock gate. ``scan_out`` carries chain data only in shift. The chains
+of route-02, as the scan shift script traces them in the final netlist:
+
+=======  ====================================  ============  =====  ============
+chain    ports                                 clock         flops  shift cycles
+=======  ====================================  ============  =====  ============
+0 to 5   ``scan_in[k]`` to ``scan_out[k]``     ``clk_sys``   580    580
+6        ``scan_in[6]`` to ``scan_out[6]``     ``clk_sys``   581    581
+7        ``scan_in[7]`` to ``scan_out[7]``     ``jtag_tck``  247    246
+=======  ====================================  ============  =====  ============
+
+Chain 7 begins with the two falling-edge flops of ``jtag_tdo`` and ``jtag_tdo_oe``, so a bit
+applied at a rising edge of TCK reaches ``scan_out[7]`` after 246 cycles.
+
+MBIST needs no test pins. It is started and read by packets, from the host through the TAP
+(IR 0x8, PACKET) or from the CPU through the window:
+
+1. With the buffer owner idle (``STATUS[1:0]`` = 0), send an MBIST packet (opcode 4, length 0,
+   argument 0). Its response header says OK at once. A packet while the owner is busy gets
+   REFUSED.
+2. The run takes 11,268 ``clk_sys`` cycles (about 94 us) on all twelve banks.
+   ``MBIST_STATUS`` (register 0x08) shows bit 13 running and then bit 12 done, and
+   ``STATUS.MBIST_DONE`` (bit 21) is set at the end.
+3. A clean run has ``MBIST_STATUS[11:0]`` at zero and ``MBIST_STATUS[29:16]`` under 12,000. A
+   set bit k names a failing bank, and ``MBIST_FAIL`` (registers 0x09 to 0x0E) gives its first
+   failing row.
+
+A ``rst_sys_n`` during a run ends it at once, and the bank contents are then undefined.
 
 Power
 -----
 
-* Supply enters at five TopMetal1 taps per rail at the north and south edges: VDD three north
-  and two south, VSS two north and three south. The chip's straps must drop there.
-* TopMetal2 is left empty for the chip.
-* The static drop inside the block is held to 1.6% of 1.2 V at the peak workload (MBIST on all
-  twelve banks). The chip's own drop adds to it.
+Supply enters at five TopMetal1 bars per rail, where the chip's straps must drop through
+TopVia2. Each bar is 368.525 x 7.71 um, at y 1,265.15 to 1,272.86 um on the north edge and 1.00
+to 8.71 um on the south edge. The centres are the feed points of sign-off's drop analysis.
+
+==============  ====  =====  ======================  ===========
+pin             rail  edge   x extent (um)           centre x
+==============  ====  =====  ======================  ===========
+VDD_north_0     VDD   north  5.000 to 373.525        189.26
+VSS_north_1     VSS   north  383.530 to 752.055      567.79
+VDD_north_2     VDD   north  762.060 to 1,130.580    946.32
+VSS_north_3     VSS   north  1,140.585 to 1,509.110  1,324.85
+VDD_north_4     VDD   north  1,519.115 to 1,887.640  1,703.38
+VSS_south_0     VSS   south  5.000 to 373.525        189.26
+VDD_south_1     VDD   south  383.530 to 752.055      567.79
+VSS_south_2     VSS   south  762.060 to 1,130.580    946.32
+VDD_south_3     VDD   south  1,140.585 to 1,509.110  1,324.85
+VSS_south_4     VSS   south  1,519.115 to 1,887.640  1,703.38
+==============  ====  =====  ======================  ===========
+
+Each bar is a pin of its own in the abstract and in the supply netlist, and the chip joins the
+five of each rail. TopMetal2 is left empty for the chip.
+
+The block holds its static drop to 1.6% of 1.2 V (19.2 mV) at the peak workload's own power,
+which is 2% at 1.25 times the peak draw. In route-02 sign-off measured 0.19% (2.29 mV) on VDD and
+0.26% (3.12 mV) on VSS at 42.1 mW, on the MBIST run of the testbench (all twelve banks, mbist
+mode, typical corner), with ideal supplies at the ten feed points. The chip's own drop adds to
+it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database of ``build/backend`` into
+``build/views``, each in an openroad session of its own with a log in ``build/views/logs``.
+``make handoff`` writes them and runs the view check below, which needs sign-off's reports of
+the same database, so it runs after the sign-off command. ``make signoff`` builds the views
+ahead of that command. With ``BACKEND_DIR=folder`` both targets take a copy of a final database
+as it stands and rebuild no stage. The figures in these notes come from views that
+``make handoff`` built from route-02's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``saffron_dbg.gds``
+     - a copy of the final GDS
+   * - netlists
+     - ``saffron_dbg.v``, ``saffron_dbg_pg.v``
+     - the final netlist, without and with the ten supply ports
+   * - abstract
+     - ``saffron_dbg.lef``
+     - signal pins on Metal2 and Metal3 at their edges, the ten supply bars on TopMetal1, and
+       obstructions on Metal1 to TopMetal1 over the whole outline
+   * - timing models
+     - ``saffron_dbg_CORNER.lib``, ``saffron_dbg_CORNER_min.lib``
+     - func mode at slow, typ and fast
+   * - parasitics
+     - ``saffron_dbg_CORNER.spef``
+     - the extraction of each corner, as sign-off reads it
+   * - constraints
+     - ``saffron_dbg_MODE.sdc``
+     - the block's constraints of func, shift and mbist, as sign-off reads them
+
+Timing models. Each corner is written in a session with only that corner loaded, from the
+corner's SPEF and the func constraints without ``set_driving_cell`` and ``set_load``.
+``write_timing_model`` also leaves out the derates and port delays, so the chip applies its
+own derates, uncertainty, drivers and loads. The cells are timed with the Liberty that the
+flow and sign-off read, and the fast model uses the SRAM's 1.32 V, -55 C view, the nearest
+that the kit has. Inputs carry setup and hold
+against ``clk_sys`` or ``jtag_tck``, outputs a clock-to-output table over the load at their
+pin (to which the model's pin capacitance is added), and the clock pins their shortest and
+longest insertion delay. The model keeps only the latest arrival at an output, while the
+earliest arrival at ``mbox_hrdata``, fed through a read mux by several registers, comes up to
+1.33 ns sooner at the slow corner. The ``_min`` companion therefore takes each clock-to-output
+table less that spread, and the chip reads both for a corner::
+
+    read_liberty -corner slow -max saffron_dbg_slow.lib
+    read_liberty -corner slow -min saffron_dbg_slow_min.lib
+
+Shift and mbist have no model. The chip times them flat, from the netlist, the SPEF and the
+mode's SDC.
+
+Parasitics. Sign-off extracts once with OpenRCX and the kit's rules and gives each corner the
+same file with capacitance scaled in the ``*C_UNIT`` header line. The views take the final
+stage's nominal extraction, made with the same rules, and scale it in the same way (1.12 PF
+at slow, 1 PF at typ, 0.88 PF at fast). Read them with ``read_spef -corner``.
+
+Constraints. Each mode's SDC is written by ``write_sdc`` from a session that reads the mode's
+constraint files as signed off, not a concatenation of them, after all three corners and
+their SPEF are loaded. It resolves every expression of the sources, and each budget counts
+from one register that lies nearest the mean clock arrival at every corner
+(``mbist_fail_row[30]$_DFF_PN0_/CLK`` for ``clk_sys`` and
+``u_mailbox.u_core_to_host.rd_gray_q[0]$_DFF_PN0_/CLK`` for ``jtag_tck`` in route-02). The
+names are those of the final netlist, so a chip that times the block flat reads the file in
+the scope of the block's instance. Driving cells and loads are those of sign-off, with
+capacitance in pF.
+
+View check
+----------
+
+``scripts/check_views.py`` holds the views to the database, the floorplan and sign-off. It
+fails on a file that is missing or a line that it cannot read.
+
+* The GDS and both netlists are copies of the final stage's files, and the ports of the
+  abstract and of every model are those of the netlist, with the same directions.
+* Every signal pin of the abstract lies on the edge that the floorplan's pin patterns
+  (``pins_south``, ``pins_east``, ``pins_north``, ``pins_west``) give it. The supply pins are
+  on TopMetal1 alone, with their centres within 0.01 um of the feed points of the sign-off
+  configuration, and nothing is drawn on TopMetal2.
+* Each SPEF has its corner's ``*C_UNIT`` and is otherwise the final stage's SPEF, and
+  sign-off's SPEF of that corner, line for line.
+* Each SDC holds the same commands as sign-off's effective SDC of that mode at every corner,
+  apart from the register that the budgets count from, whose arrival must lie within 5 ps of
+  the register that sign-off chose at that corner.
+* The reference for the models is a timing session of our own (``flow/views_ports.tcl``, with
+  its tables in ``build/views/ports``), one corner loaded, which reads the same libraries, SPEF and func constraints as sign-off. As
+  signed off, it must list the same worst path at every endpoint that starts or ends at a port,
+  with the slack within 1 ps of sign-off's. In the models' setting (no driving cells, no
+  derates, 20 fF loads) it gives every setup and hold figure of a path from an input, and the
+  latest and earliest clock-to-output time of every output, which the check's messages call
+  flat timing. Each model figure must lie within 5 ps of the session's, with an output table
+  read at its pin capacitance plus the block's 20 fF load.
+
+Results on route-02:
+
+=======  =====================  ==================  ====================  ====================
+corner   port paths against     442 setup and       latest clock-to-      earliest clock-to-
+         sign-off               hold figures        output, 90 tables     output, 90 tables
+=======  =====================  ==================  ====================  ====================
+slow     541, within 0.0 ps     within 0.0 ps       within 2.3 ps         within 2.3 ps
+typ      555, within 0.0 ps     within 0.0 ps       within 2.2 ps         within 2.2 ps
+fast     556, within 0.0 ps     within 0.0 ps       within 1.9 ps         within 1.9 ps
+=======  =====================  ==================  ====================  ====================
+
+The budget registers of the SDC lie within 4.1 ps of sign-off's at every corner. The output
+tables read a lumped load where the session reduces the RC network, which accounts for their
+2.3 ps. The clock insertion arcs of the models are not compared.
+
+We ran the check on two bad copies of the views. With the fall setup of ``bus_haddr[3]`` in the
+slow model raised by 50 ps it failed with::
+
+    build/h_views_bad/saffron_dbg_slow.lib: bus_haddr[3] setup (fall at the port, clk_sys rise): model -0.84979 ns, flat timing -0.89979 ns (u_mailbox.offset_q[1]$_DFF_PN0_/D), +50.0 ps apart (limit 5 ps)
+
+and with the pin of ``halt`` moved to the north edge of the abstract with::
+
+    build/h_views_bad/saffron_dbg.lef: pin halt lies on the north edge, where the floorplan puts it south
+
+What is not signed off
+----------------------
+
+The views come from route-02, which sign-off left open. These misses stand in
+``signoff/pending``:
+
+* Setup at the slow corner, -0.438 ns on 10 endpoints, from the comparators' shared address
+  register to the match flops of far comparators. No port path is among them.
+* Hold at the fast corner, -0.009 ns on one endpoint, from ``scan_in[5]`` to the head of
+  chain 5.
+* Slew at 64 pins at the slow corner, the bank inputs driven by small wire buffers, worst
+  1.34 ns against 0.60 ns.
+* Clock-pin slew at typical, 290 ps against 150 ps at 19 flops of a TAP register that lie
+  550 um from their clock buffer.
+
+The abstract carries no antenna figures, so the chip needs its own diodes at the nets that it
+joins to the block's pins.

@@ -76,7 +76,8 @@ make ci          # the test command: sign-off's lock, design, bench, coverage an
 make             # synthesis to placement, reports, the layout picture and the floorplan check
 make signoff     # every stage to the GDS, the hand-off views, the sign-off command and the
                  # project's own checks; SIGNOFF_RECORD=--record renews runs/signoff.csv
-make views       # the abstract and the timing models from the final database
+make handoff     # every hand-off view from the final database, then the view check against
+                 # sign-off's reports of it (after make signoff)
 ```
 
 `.ci/run` installs what is missing and runs `make ci`.
