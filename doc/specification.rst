@@ -386,14 +386,17 @@ MBIST
 -----
 
 The algorithm is March SS on all twelve banks in parallel, 22 operations per address, one per
-cycle:
+cycle, with a solid word written and read back in place of its non-transition write:
 
-  {any(w0); up(r0,r0,w0,r0,w1); up(r1,r1,w1,r1,w0); down(r0,r0,w0,r0,w1); down(r1,r1,w1,r1,w0); any(r0)}
+  {any(w0); up(r0,r0,wZ,rZ,w1); up(r1,r1,wZ,rZ,w0); down(r0,r0,wF,rF,w1); down(r1,r1,wF,rF,w0); any(r0)}
 
-Data background. "0" is the word 0x5555_5555 and "1" its complement, at every address and in
-every element. Each bit column then runs the bit-oriented March SS, either as written or
-complemented, and March SS detects the same faults under complement, so coverage between
-words is that of March SS. Within a word, neighbouring bits always hold opposite values.
+Data words. "0" is the word 0x5555_5555 and "1" its complement at every address. Z is
+0x0000_0000 and F is 0xFFFF_FFFF. Seen from one bit, each of the four middle elements is
+either the March SS element or the same element with the non-transition write moved behind
+the transition and the transition read back at once. Within a word, bits an odd distance
+apart hold opposite values in 0 and 1 and equal values in Z and F, so both relations are
+tested for them. Bits an even distance apart always hold equal values. The last element
+leaves 0x5555_5555 in every word.
 
 Timing. 512 x 22 = 11,264 operation cycles. ``A_BIST_EN`` rises one guard cycle before the
 first operation and falls one guard cycle after the last read has been issued, with
@@ -403,7 +406,7 @@ first operation and falls one guard cycle after the last read has been issued, w
 Compare. Each bank compares its registered ``A_DOUT`` with the expected word two cycles after
 the read, and keeps a fail flag and the row of its first failure. MBIST is started by an MBIST
 packet and its results are read in ``MBIST_STATUS`` and ``MBIST_FAIL``. A run takes 11,268
-cycles. The fault classes, what the fault-injection test detects and the 32 listed misses within
+cycles. The fault classes, what the fault-injection test detects and the 16 listed misses within
 a word are in the Saffron-DBG MBIST coverage note. A ``rst_sys_n`` during a run drops
 ``A_BIST_EN`` at once, without guard cycles, and the bank contents are then undefined.
 

@@ -43,6 +43,7 @@ module dbg_mbist (
   logic        wen_q;
   logic        ren_q;
   logic        data_q;              // 1 selects the complement of the background
+  logic        solid_q;             // 1 selects a solid word, all bits equal to data_q
 
   phase_t      next_phase;
   logic [2:0]  next_element;
@@ -51,8 +52,10 @@ module dbg_mbist (
   logic        next_run;
   logic        next_write;
   logic        next_data;
+  logic        next_solid;
   logic        next_bist_en;
   logic        next_inverted;
+  logic        next_solid_ones;
 
   logic        single_operation;
   logic        descending;
@@ -124,19 +127,24 @@ module dbg_mbist (
   end
 
   // OPERATION DECODE
-  // Elements 1 and 3 run r0,r0,w0,r0,w1 and elements 2 and 4 the same with the data
-  // inverted, so steps 2 and 4 are the writes and step 4 writes the other value.
+  // Elements 1 to 4 run r,r,w,r,w. Steps 2 and 3 write and read back a solid word in place of
+  // March SS's non-transition write (zeros ascending, ones descending), so that bits an odd
+  // distance apart are also tested with equal values, at no cost in cycles.
   assign next_inverted = (next_element == 3'd2) || (next_element == 3'd4);
+  assign next_solid_ones = (next_element == 3'd3) || (next_element == 3'd4);
 
   always_comb begin
     next_write = (next_step == 3'd2) || (next_step == LAST_STEP);
-    next_data = (next_step == LAST_STEP) ^ next_inverted;
+    next_solid = (next_step == 3'd2) || (next_step == 3'd3);
+    next_data = next_solid ? next_solid_ones : ((next_step == LAST_STEP) ^ next_inverted);
     if (next_element == 3'd0) begin
       next_write = 1'b1;
+      next_solid = 1'b0;
       next_data = 1'b0;
     end
     if (next_element == LAST_ELEMENT) begin
       next_write = 1'b0;
+      next_solid = 1'b0;
       next_data = 1'b0;
     end
   end
@@ -156,6 +164,7 @@ module dbg_mbist (
       wen_q <= 1'b0;
       ren_q <= 1'b0;
       data_q <= 1'b0;
+      solid_q <= 1'b0;
     end else begin
       phase_q <= next_phase;
       element_q <= next_element;
@@ -167,6 +176,7 @@ module dbg_mbist (
       wen_q <= next_run && next_write;
       ren_q <= next_run && !next_write;
       data_q <= next_data;
+      solid_q <= next_solid;
     end
   end
 
@@ -176,7 +186,7 @@ module dbg_mbist (
   assign mbist_wen = wen_q;
   assign mbist_ren = ren_q;
   assign mbist_addr = addr_q;
-  assign mbist_din = data_q ? ~BACKGROUND : BACKGROUND;
+  assign mbist_din = solid_q ? {32{data_q}} : (data_q ? ~BACKGROUND : BACKGROUND);
 
   // COMPARE PIPELINE
   // A read issued in cycle t is in the macro's output register after the edge that ends
@@ -185,6 +195,8 @@ module dbg_mbist (
   logic        read_2_q;
   logic        data_1_q;
   logic        data_2_q;
+  logic        solid_1_q;
+  logic        solid_2_q;
   logic [8:0]  row_1_q;
   logic [8:0]  row_2_q;
 
@@ -194,6 +206,8 @@ module dbg_mbist (
       read_2_q <= 1'b0;
       data_1_q <= 1'b0;
       data_2_q <= 1'b0;
+      solid_1_q <= 1'b0;
+      solid_2_q <= 1'b0;
       row_1_q <= 9'd0;
       row_2_q <= 9'd0;
     end else begin
@@ -201,6 +215,8 @@ module dbg_mbist (
       read_2_q <= read_1_q;
       data_1_q <= data_q;
       data_2_q <= data_1_q;
+      solid_1_q <= solid_q;
+      solid_2_q <= solid_1_q;
       row_1_q <= addr_q;
       row_2_q <= row_1_q;
     end
@@ -209,7 +225,7 @@ module dbg_mbist (
   logic [31:0] expected;
   logic [BANKS-1:0] mismatch;
 
-  assign expected = data_2_q ? ~BACKGROUND : BACKGROUND;
+  assign expected = solid_2_q ? {32{data_2_q}} : (data_2_q ? ~BACKGROUND : BACKGROUND);
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin

@@ -131,18 +131,29 @@ module mbist_tb;
   end
 
   // REFERENCE SEQUENCE
-  // Built from the March SS notation, one entry per operation: write flag, data value
-  // (0 is the background) and row.
-  bit       expected_write [OPERATIONS];
-  bit       expected_data [OPERATIONS];
-  int       expected_row [OPERATIONS];
+  // Built from the march notation, one entry per operation: write flag, data word and row.
+  // In the notation 0 is the background, 1 its complement, Z the all-zero word and F the
+  // all-one word.
+  bit          expected_write [OPERATIONS];
+  logic [31:0] expected_data [OPERATIONS];
+  int          expected_row [OPERATIONS];
+
+  function automatic logic [31:0] data_word(input byte code);
+    case (code)
+      "0": return BACKGROUND;
+      "1": return ~BACKGROUND;
+      "Z": return 32'h0000_0000;
+      "F": return 32'hFFFF_FFFF;
+      default: return 'x;
+    endcase
+  endfunction
 
   task automatic build_sequence();
     string elements [6];
     bit    descending [6];
     string pattern;
     int    index;
-    elements = '{"w0", "r0r0w0r0w1", "r1r1w1r1w0", "r0r0w0r0w1", "r1r1w1r1w0", "r0"};
+    elements = '{"w0", "r0r0wZrZw1", "r1r1wZrZw0", "r0r0wFrFw1", "r1r1wFrFw0", "r0"};
     descending = '{0, 0, 0, 1, 1, 0};
     index = 0;
     for (int element = 0; element < 6; element++) begin
@@ -150,7 +161,7 @@ module mbist_tb;
       for (int count = 0; count < ROWS; count++) begin
         for (int position = 0; position < pattern.len(); position += 2) begin
           expected_write[index] = (pattern[position] == "w");
-          expected_data[index] = (pattern[position+1] == "1");
+          expected_data[index] = data_word(pattern[position+1]);
           expected_row[index] = descending[element] ? ROWS - 1 - count : count;
           index++;
         end
@@ -209,9 +220,9 @@ module mbist_tb;
           last_operation_cycle = cycle;
           if (mbist_wen !== expected_write[operation] || mbist_ren !== !expected_write[operation]
               || mbist_addr !== expected_row[operation]
-              || (expected_write[operation] && mbist_din !== (expected_data[operation] ? ~BACKGROUND : BACKGROUND))) begin
+              || (expected_write[operation] && mbist_din !== expected_data[operation])) begin
             errors++;
-            $error("operation %0d: wen %b ren %b row %0d data %h, expected %s row %0d data %0d",
+            $error("operation %0d: wen %b ren %b row %0d data %h, expected %s row %0d data %h",
                    operation, mbist_wen, mbist_ren, mbist_addr, mbist_din,
                    expected_write[operation] ? "write" : "read", expected_row[operation],
                    expected_data[operation]);

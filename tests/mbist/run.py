@@ -36,6 +36,10 @@ BETWEEN_WORDS = [((200, 9), (201, 9)), ((201, 9), (200, 9)), ((0, 10), (511, 9))
 # Aggressor and victim bits in one word: neighbours, then bits of equal background value.
 WITHIN_WORD = [(0, 1), (1, 0), (15, 16), (16, 15), (0, 2), (2, 0), (29, 31), (31, 29)]
 
+# Bits of opposite background value further apart, which the solid words also reach. They
+# come after the cases above so that those keep their rows and names.
+WITHIN_WORD_FAR = [(3, 6), (6, 3), (0, 31), (31, 0)]
+
 # Bank clock schemes of the testbench, taken in turn by the fault cases.
 CLOCK_SCHEMES = ["registered", "decoded", "access"]
 
@@ -57,10 +61,11 @@ def build_cases():
     for kind in COUPLING:
         for aggressor, victim in BETWEEN_WORDS:
             faults.append((kind, aggressor, victim))
-    for kind in COUPLING:
-        for aggressor_bit, victim_bit in WITHIN_WORD:
-            row = ROWS[len(faults) % len(ROWS)]
-            faults.append((kind, (row, aggressor_bit), (row, victim_bit)))
+    for pairs in (WITHIN_WORD, WITHIN_WORD_FAR):
+        for kind in COUPLING:
+            for aggressor_bit, victim_bit in pairs:
+                row = ROWS[len(faults) % len(ROWS)]
+                faults.append((kind, (row, aggressor_bit), (row, victim_bit)))
     for index, (kind, aggressor, victim) in enumerate(faults):
         bank = index % BANKS
         plusargs = [
@@ -184,7 +189,7 @@ def main():
         print(f"0 passed, {len(cases) + failed} failed")
         return 1
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(arguments.jobs, 2))) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         results = list(pool.map(lambda case: run_case(images, arguments.build_dir, case), cases))
 
     counts = {}
