@@ -2,7 +2,7 @@
 set design_top saffron_dbg
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "runs"}]
-set thread_count 4
+set thread_count 8                   ;# results repeat exactly at a fixed count
 
 # LIBRARIES
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
