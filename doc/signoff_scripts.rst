@@ -2,12 +2,12 @@ Sign-off scripts
 ================
 
 The sign-off command judges the bench, equivalence, timing, layout and power of the routed
-block. Four targets of the specification lie outside what it measures, and the scripts in
-``signoff/scripts/`` cover them: clock gating depth, the state of the control outputs after
-reset, the scan chains and the power of the three workloads. Each script takes the netlist
-to judge as its first argument, prints its figures, ends with a line ``PASS`` or ``FAIL`` and
-exits with 1 on a failure. A script that cannot read its input, build its bench or find a
-section of a report fails as well.
+block. Four targets of the specification and the MBIST pass on the final netlist lie outside
+what it measures, and the scripts in ``signoff/scripts/`` cover them: clock gating depth, the
+state of the control outputs after reset, the scan chains, the power of the three workloads
+and the MBIST run. Each script takes the netlist to judge as its first argument, prints its
+figures, ends with a line ``PASS`` or ``FAIL`` and exits with 1 on a failure. A script that
+cannot read its input, build its bench or find a section of a report fails as well.
 
 The gate-level simulations use Icarus with the kit's cell models and the SRAM models with
 ``FUNCTIONAL`` defined. The power script uses Verilator, because the top-level testbench needs
@@ -152,13 +152,17 @@ Workload power
 ``power_workloads.py NETLIST [--spef FILE]`` measures four bench runs on a netlist:
 ``test=workload`` (full load), ``test=watch``, ``test=idle`` and ``test=mbist``. NETLIST is
 gate-level Verilog or an OpenROAD database, from which the script writes the netlist into its
-run folder (``build/power/`` unless ``--folder`` names another)::
+run folder (``build/power/`` unless ``--folder`` names another). ``make signoff`` runs it on the
+final database with the typical SPEF::
 
-   /usr/bin/python3 signoff/scripts/power_workloads.py build/backend/cts.odb
+   /usr/bin/python3 signoff/scripts/power_workloads.py build/backend/final.odb --spef build/backend/final.spef
 
 The bench runs in Verilator. The cell models come from the kit's Liberty through Yosys, with
-a model of our own for ``sg13g2_slgcp_1``, whose Liberty has no function. Three settings
-matter:
+a model of our own for ``sg13g2_slgcp_1``, whose Liberty has no function. The banks use the
+``[[macro]]`` model of ``signoff/saffron_dbg.toml`` (``tb/sram_bank_model.sv``) around the
+kit's behavioural core, as in sign-off's gate-level runs. The kit's own wrapper must stay out,
+because the bench checks the bank enables through that model and fails without it. Three
+settings matter:
 
 * Every flop output has a delay of 0.1 ns, as in the Icarus benches. With zero-delay flops the
   full-load run read four trace words back as zero on the netlist after clock tree synthesis,
@@ -180,70 +184,100 @@ VCD under the scope ``saffron_dbg_tb/dut`` at the typical corner. A SPEF is read
 given. From a database without a SPEF, OpenROAD estimates the wires from placement, with
 propagated clocks, because clock nets get no wire estimate while their clocks are ideal. From
 Verilog without a SPEF, OpenSTA counts pin loads only. Every figure without a SPEF is an
-estimate, and the output says so. Standard-cell power is the total less the twelve SRAM
-instances. The script prints a table of the window, standard-cell, macro and total power, the
-ratio of standard-cell power to full load and the annotated pins, then PASS or FAIL for each
-check. It fails when:
+estimate, and the output says so. Standard-cell power is OpenSTA's total less the twelve SRAM
+instances. The report lists the pins without activity and checks that every bank input has
+activity from the VCD. On route-02 the only pins without activity were the 118 antenna
+diodes, which the simulation leaves out.
+
+SRAM power
+~~~~~~~~~~
+
+SRAM power is an estimate in every case. The kit's typical Liberty of
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` is its only source, and that Liberty holds no more than
+scalar internal energies per pin transition, each under a ``when`` condition on the enables,
+and a cell leakage of 198 nW. A clock edge costs 42.3 pJ for a write, 36.0 pJ for a read and
+47.6 pJ with both enables high. An address, mask or data bit costs 0.01 to 0.12 pJ.
+
+We do not take OpenSTA's figure for the banks. OpenSTA weighs each ``when`` condition by the
+product of its pins' duty cycles, as if they were independent. A bank's clock runs only while
+its own ``A_MEN`` is high, and MBIST never raises ``A_BIST_WEN`` and ``A_BIST_REN`` together,
+so OpenSTA gave 7.58 mW for full load and 46.25 mW for MBIST on route-02. The script instead
+reads every bank pin from the VCD and, at each transition, adds the energy of every table
+whose condition holds on the pin levels just before it. That gave 20.14 and 56.95 mW. A full
+load writes one word per cycle into four banks, 42.3 pJ x 120 MHz x 4 = 20.3 mW, which agrees.
+OpenSTA's figure is still printed beside the estimate.
+
+OpenSTA gives the bank outputs no activity, so the 384 ``A_DOUT`` nets (about 6 fF each) carry
+no switching power in either figure. They toggled 1,728 times in the MBIST window, which is
+below 0.1 uW.
+
+Checks and results
+~~~~~~~~~~~~~~~~~~
+
+The script prints a table of the window, standard-cell power, the SRAM estimate, the total,
+both ratios to full load, OpenSTA's SRAM figure and the annotated pins, then PASS or FAIL for
+each check. The targets of the specification hold standard-cell power, and so does the
+script. The ratio with the SRAM estimate is printed for information. It fails when:
 
 * a run does not pass on the netlist, prints no window or leaves no VCD,
-* a power report is missing or incomplete, or fewer than 95% of the pins have activity,
+* a power report is missing or incomplete, fewer than 95% of the pins have activity, or a
+  bank input has none,
+* the SRAM Liberty cannot be read or a bank pin is missing from a VCD, so the SRAM estimate
+  has no figure,
 * idle standard-cell power is over 15% of full load, or watch-only over 40%,
 * the configured sign-off workload (``[power] workload`` of ``signoff/saffron_dbg.toml``) is
-  not the run with the higher total power of full load and MBIST.
+  not the run with the higher total of full load and MBIST,
+* the MBIST run does not pass its own checks on the netlist (see below).
 
-A run takes about five minutes. The figures below are estimates: there is no SPEF, wires are
-estimated from placement, and the SRAM figures rest on the macro's typical Liberty alone.
-Every pin had activity in every run. Power is in
-mW, and the ratio is standard-cell power against full load.
+On run route-02 (its final netlist and typical SPEF) the script passed in about ten minutes on
+four cores. Power is in mW, and every run had 99.9% of its pins annotated:
 
-==========  ================  ======  =====  ==========  =====  ===========
-workload    window (ns)       placed  ratio  clock tree  ratio  SRAM macros
-==========  ================  ======  =====  ==========  =====  ===========
-full load   13,141 to 23,824  16.04   100%   26.19       100%   7.58
-watch-only  12,183 to 38,132  3.84    23.9%  10.70       40.9%  0.00
-idle        3,808 to 29,241   1.09    6.8%   5.90        22.5%  0.00
-MBIST       6,155 to 100,046  7.18    44.8%  14.80       56.5%  46.25
-==========  ================  ======  =====  ==========  =====  ===========
+==========  ================  =========  ===============  =====  ==========  ==========
+workload    window (ns)       std cells  SRAM (estimate)  total  std ratio   total ratio
+==========  ================  =========  ===============  =====  ==========  ==========
+full load   13,141 to 23,824  21.87      20.14            42.01  100%        100%
+watch-only  12,183 to 38,132  6.92       0.00             6.93   31.7%       16.5%
+idle        3,808 to 29,241   1.92       0.00             1.92   8.8%        4.6%
+MBIST       6,155 to 100,046  10.29      56.95            67.24  47.1%       160.1%
+==========  ================  =========  ===============  =====  ==========  ==========
 
-"placed" is ``build/flow/placed.odb``, from the current synthesis, without a clock tree.
-"clock tree" is ``build/backend/cts.odb``, whose netlist is from an earlier synthesis. MBIST
-is the peak workload on both (53.4 and 61.0 mW in total, against 23.6 and 33.8 mW at full
-load), which matches the configured ``test=mbist``.
+MBIST is the peak workload, which matches the configured ``test=mbist``.
 
-The netlist with the clock tree misses both ratios. Its tree holds 322 ``sg13g2_buf_16``
-delay buffers (``delaybuf_*``, 308 of them on clk_sys), which the tree builder inserted to
-balance insertion delay across gate levels. Most chains end at register-level clock gates,
-so the buffers switch whenever the branch above them runs:
+MBIST on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========  ====================  ===========================
-workload    delay buffers (mW)    ratio without them
-==========  ====================  ===========================
-full load   5.83                  100%
-watch-only  4.25                  31.7%
-idle        4.11                  8.8%
-==========  ====================  ===========================
+The ``test=mbist`` run of this script is the MBIST pass in simulation on the final netlist.
+The bench starts March SS on all twelve banks with a packet from the host, polls
+``MBIST_STATUS`` through the window until done and prints the cycle count. The script quotes the run's lines and fails when the
+``FIGURE mbist_cycles`` or ``MBIST_STATUS`` line is missing, the count is outside 11,264 to
+11,999 or differs from ``MBIST_STATUS[29:16]``, a fail flag is set, done is not, or the run
+does not end with ``BENCH PASS``. On route-02 it printed::
 
-The tree is now built without latency balancing. On the routed netlist of run route-02, with
-its extracted SPEF, both ratios pass (annotated pins 99.9% in every run):
+     MBIST netlist run: FIGURE mbist_cycles 11268
+     MBIST netlist run: MBIST_STATUS 2c041000
+     MBIST netlist run: BENCH PASS
+     PASS MBIST on the netlist in 11268 cycles (limits 11264 to 11999), fail flags 000, done 1
 
-==========  ================  =========  ======  ===========  ========
-workload    window (ns)       std cells  ratio   SRAM macros  total
-==========  ================  =========  ======  ===========  ========
-full load   13,141 to 23,824  21.87      100%    7.58         29.45
-watch-only  12,183 to 38,132  6.92       31.7%   0.00         6.93
-idle        3,808 to 29,241   1.92       8.8%    0.00         1.92
-MBIST       6,155 to 100,046  10.29      47.1%   46.25        56.54
-==========  ================  =========  ======  ===========  ========
+Failures seen
+~~~~~~~~~~~~~
 
-The checks were seen to fail on these inputs:
+The checks were seen to fail on these inputs. The first three rows come from the script before
+it had the bank model and the SRAM estimate.
 
-=====================================================  =============================================
-input                                                  result
-=====================================================  =============================================
-copy of the configuration with ``test=workload``       ``FAIL peak workload MBIST``, exit 1
-netlist after clock tree synthesis                     idle 22.5% and watch-only 40.9% fail, exit 1
-same netlist, flops without output delay               full-load run does not pass, exit 1
-=====================================================  =============================================
+========================================================  ==============================================
+input                                                     result
+========================================================  ==============================================
+copy of the configuration with ``test=workload``          ``FAIL peak workload MBIST``, exit 1
+netlist after clock tree synthesis                        idle 22.5% and watch-only 40.9% fail, exit 1
+same netlist, flops without output delay                  full-load run does not pass, exit 1
+route-02 with a SPEF path that does not exist             ``error: build/ref_final/final_missing.spef does not exist``, exit 1
+route-02 with ``A_BIST_DIN[5]`` of bank 6 tied low        ``FAIL MBIST on the netlist ... fail flags 040``, exit 1
+========================================================  ==============================================
+
+The netlist after clock tree synthesis missed both ratios because the tree builder had
+inserted 322 ``sg13g2_buf_16`` delay buffers to balance insertion delay across gate levels.
+They switch whenever the branch above them runs, 5.83 mW at full load, and without them the
+ratios were 8.8% and 31.7%. The tree is now built without latency balancing.
 
 Open items
 ----------

@@ -28,10 +28,25 @@ if {$::env(POWER_SPEF) ne ""} {
 
 # ACTIVITY
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
-report_activity_annotation
+report_activity_annotation -report_unannotated
+
+# MACRO INPUTS
+# An input without activity from the VCD would take a default or ideal clock activity. The
+# outputs get none from OpenSTA at all, so the A_DOUT nets carry no switching power.
+set macros [get_cells -hierarchical -filter "ref_name == $::env(POWER_MACRO)"]
+set macro_pins [get_pins -of_objects $macros -filter "direction == input"]
+set annotated 0
+foreach pin $macro_pins {
+  set origin [lindex [get_property $pin activity] 2]
+  if {$origin eq "vcd" || $origin eq "constant"} {
+    incr annotated
+  } else {
+    puts "macro pin [get_full_name $pin] activity from $origin"
+  }
+}
+puts "macro inputs: $annotated with activity of [llength $macro_pins]"
 
 # POWER
 report_power -digits 6
-set macros [get_cells -hierarchical -filter "ref_name == $::env(POWER_MACRO)"]
 puts "macro instances: [llength $macros]"
 report_power -instances $macros -digits 6

@@ -7,15 +7,18 @@ import subprocess
 import tomllib
 from pathlib import Path
 
-from gatelevel import Q_DELAY_NS, SRAM_MODELS, finish
-from netlist import CELL_LIBERTY, SRAM_LIBERTY, NetlistError, read_verilog
+from gatelevel import Q_DELAY_NS, finish
+from netlist import CELL_LIBERTY, KIT_REF, SRAM_LIBERTY, NetlistError, read_verilog
 
 SCRIPTS = Path(__file__).resolve().parent
 MACRO = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+SRAM_CORE = KIT_REF / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 PERIOD_NS = 8.333
 IDLE_LIMIT = 0.15
 WATCH_LIMIT = 0.40
 ANNOTATED_LIMIT = 0.95
+MBIST_LOW = 11264                    # 512 addresses x 22 operations
+MBIST_HIGH = 11999
 
 # Each workload is a bench run and the prefix of the FIGURE lines that give its window.
 RUNS = {
@@ -36,7 +39,7 @@ module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
 endmodule
 """
 
-parser = argparse.ArgumentParser(description="Standard-cell power of the three workloads and the peak workload.")
+parser = argparse.ArgumentParser(description="Power of the three workloads and MBIST on a netlist, and the MBIST result.")
 parser.add_argument("netlist", help="gate-level Verilog, or an OpenROAD database to write it from")
 parser.add_argument("--spef", help="parasitics of the netlist; without it wire loads are estimated")
 parser.add_argument("--config", default="signoff/saffron_dbg.toml", help="sign-off configuration with [power] workload")
@@ -59,7 +62,18 @@ bench = design.get("bench") or {}
 bench_files = bench.get("files") or ["tb/saffron_dbg_tb.sv"]
 bench_top = bench.get("top") or "saffron_dbg_tb"
 sdc_files = arguments.sdc if arguments.sdc is not None else design["flow"]["sdc"]
-for path in [*bench_files, *sdc_files, arguments.netlist]:
+try:
+    config = tomllib.loads(Path(arguments.config).read_text())
+except (OSError, tomllib.TOMLDecodeError) as error:
+    finish([f"{arguments.config} cannot be read: {error}"])
+
+# The bench checks the bank enables through the macro model that sign-off simulates, which
+# wraps the kit's behavioural core, so the kit's own wrapper must stay out of the build.
+bank_models = [entry["model"] for entry in config.get("macro", []) if entry.get("name") == MACRO and entry.get("model")]
+if len(bank_models) != 1:
+    finish([f"{arguments.config} gives no single [[macro]] model for {MACRO}"])
+sram_models = [Path(bank_models[0]), SRAM_CORE]
+for path in [*bench_files, *sdc_files, *sram_models, arguments.netlist, *([arguments.spef] if arguments.spef else [])]:
     if not Path(path).exists():
         finish([f"{path} does not exist"])
 
@@ -128,7 +142,7 @@ command = ["verilator", "--cc", "--exe", "--main", "--timing", "--trace", "--tra
            "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
            f"-DPOWER_SCOPE={bench_top}.dut", f"-DPOWER_BIST_ENABLE={bench_top}.dut.{bist_net}",
            "--prefix", "Vbench", "-o", "bench", "--Mdir", str(objects), "--output-split", "20000",
-           "--output-split-cfuncs", "2000", str(models), str(folder / "clock_gate.v"), *map(str, SRAM_MODELS),
+           "--output-split-cfuncs", "2000", str(models), str(folder / "clock_gate.v"), *map(str, sram_models),
            str(netlist_path), *bench_files, str(SCRIPTS / "power_window.sv")]
 with open(folder / "build.log", "w") as log:
     result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
@@ -159,8 +173,10 @@ def figure(log, name):
 
 # ACTIVITY
 windows = {}
+logs = {}
 for name, (plusarg, prefix) in RUNS.items():
     log = simulate([f"+{plusarg}", f"+period_ns={PERIOD_NS}"], folder / f"{prefix}_run.log")
+    logs[name] = log
     if log is None:
         failures.append(f"{plusarg} timed out on the netlist")
         continue
@@ -186,7 +202,167 @@ for name, (plusarg, prefix) in RUNS.items():
         continue
     windows[name] = (start, end, vcd)
 
+
+# SRAM ENERGY
+# Liberty groups as nested dictionaries: kind, name, attributes and subgroups.
+def liberty_groups(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
+    root = {"kind": "", "name": "", "attributes": {}, "groups": []}
+    stack = [root]
+    syntax = r'(\w+)\s*\(([^()]*)\)\s*\{|\}|(\w+)\s*:\s*("[^"]*"|[^;{}]*?)\s*;|(\w+)\s*\(([^()]*)\)\s*;'
+    for found in re.finditer(syntax, text):
+        if found.group(1):
+            group = {"kind": found.group(1), "name": found.group(2).strip().strip('"'), "attributes": {}, "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif found.group(0) == "}":
+            if len(stack) == 1:
+                raise ValueError("unbalanced braces")
+            stack.pop()
+        elif found.group(3):
+            stack[-1]["attributes"][found.group(3)] = found.group(4).strip('"').strip()
+        else:
+            stack[-1]["attributes"][found.group(5)] = found.group(6).strip().strip('"')
+    return root
+
+
+def unit_scale(text, units):
+    found = re.fullmatch(r"\s*\(?\s*([0-9.]+)\s*,?\s*([a-zA-Z]+)\s*\)?\s*", text or "")
+    if not found or found.group(2).lower() not in units:
+        raise ValueError(f"unit {text!r} not read")
+    return float(found.group(1)) * units[found.group(2).lower()]
+
+
+# Each pin bit of the macro gets its internal energies in J per transition, with the when
+# condition as a function of the pin levels. Scalar tables only, as in the kit's SRAM Liberty.
+def macro_energies(path, cell_name):
+    library = next(group for group in liberty_groups(Path(path).read_text())["groups"] if group["kind"] == "library")
+    capacitance = unit_scale(library["attributes"].get("capacitive_load_unit"), {"pf": 1e-12, "ff": 1e-15})
+    voltage = unit_scale(library["attributes"].get("voltage_unit", "1V"), {"v": 1.0, "mv": 1e-3})
+    leakage_unit = unit_scale(library["attributes"].get("leakage_power_unit"),
+                              {"mw": 1e-3, "uw": 1e-6, "nw": 1e-9, "pw": 1e-12})
+    cells = [group for group in library["groups"] if group["kind"] == "cell" and group["name"] == cell_name]
+    if len(cells) != 1:
+        raise ValueError(f"no cell {cell_name}")
+    cell = cells[0]
+    if any(group["kind"] == "leakage_power" for group in cell["groups"]):
+        raise ValueError("conditional leakage not read")
+    energies = {}
+    members = [(group, member) for group in cell["groups"] if group["kind"] in ("pin", "bus")
+               for member in [group, *(child for child in group["groups"] if child["kind"] == "pin")]]
+    for group, member in members:
+        entries = []
+        for power in member["groups"]:
+            if power["kind"] != "internal_power":
+                continue
+            values = {}
+            for table in power["groups"]:
+                numbers = table["attributes"].get("values", "").replace('"', "").split(",")
+                if table["kind"] in ("rise_power", "fall_power"):
+                    if len(numbers) != 1:
+                        raise ValueError(f"{member['name']}: {table['kind']} is not a scalar")
+                    values[table["kind"]] = float(numbers[0]) * capacitance * voltage ** 2
+            condition = power["attributes"].get("when")
+            if condition and re.search(r"[^\w\s!&|*+()]", condition):
+                raise ValueError(f"{member['name']}: when {condition!r} not read")
+            if condition:
+                python = re.sub(r"[A-Za-z_]\w*", lambda name: f"levels.get({name.group(0)!r}, 0)", condition)
+                python = python.replace("!", " not ").replace("&", " and ").replace("*", " and ")
+                python = python.replace("|", " or ").replace("+", " or ").strip()
+                test = eval(f"lambda levels: {python}")
+            else:
+                test = None
+            entries.append((test, values.get("rise_power", 0.0), values.get("fall_power", 0.0)))
+        if not entries:
+            continue
+        found = re.fullmatch(r"(\w+)\[(\d+)(?::(\d+))?\]", member["name"])
+        if found:
+            high, low = int(found.group(2)), int(found.group(3) or found.group(2))
+            bits = [f"{found.group(1)}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+        elif group["kind"] == "bus" and member is group:
+            raise ValueError(f"{member['name']}: bus-level internal power not read")
+        else:
+            bits = [member["name"]]
+        for bit in bits:
+            energies.setdefault(bit, []).extend(entries)
+    leakage = float(cell["attributes"].get("cell_leakage_power", "nan")) * leakage_unit
+    if not energies or leakage != leakage:
+        raise ValueError(f"{cell_name} has no internal power or no leakage")
+    return energies, leakage
+
+
+# Every pin transition of a macro costs the energy of each table whose when condition holds
+# on the pin levels just before it. OpenSTA instead takes each condition's probability from
+# the pins' duty cycles as if they were independent, which undercounts a bank whose clock
+# runs only while its own enable is high.
+def macro_energy(vcd, scopes, energies):
+    codes = {}
+    path = []
+    with open(vcd) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                path.append(words[2])
+            elif words[0] == "$upscope":
+                path.pop()
+            elif words[0] == "$var" and ".".join(path) in scopes:
+                codes.setdefault(words[3], []).append((scopes[".".join(path)], words[4], int(words[2])))
+            elif words[0] == "$enddefinitions":
+                break
+        found = {(instance, pin) for entries in codes.values() for instance, pin, _ in entries}
+        pins = sorted({re.sub(r"\[.*", "", bit) for bit in energies})
+        missing = [f"{instance}/{pin}" for instance in scopes.values() for pin in pins if (instance, pin) not in found]
+        if missing:
+            raise ValueError(f"no activity in the VCD for {len(missing)} macro pins, first {missing[0]}")
+        values = {instance: {} for instance in scopes.values()}
+        levels = {instance: {} for instance in scopes.values()}
+        energy = {instance: 0.0 for instance in scopes.values()}
+        changes = []
+
+        def settle():
+            for instance, pin, width, new in changes:
+                old = values[instance].get(pin)
+                if old is None:
+                    continue
+                for index, (before, after) in enumerate(zip(old, new)):
+                    if before == after or before not in "01" or after not in "01":
+                        continue
+                    bit = pin if width == 1 else f"{pin}[{width - 1 - index}]"
+                    for test, rise, fall in energies.get(bit, ()):
+                        if test is None or test(levels[instance]):
+                            energy[instance] += rise if after == "1" else fall
+            for instance, pin, width, new in changes:
+                values[instance][pin] = new
+                if width == 1:
+                    levels[instance][pin] = 1 if new == "1" else 0
+            changes.clear()
+
+        for line in stream:
+            first = line[:1]
+            if first == "#":
+                settle()
+                continue
+            if first in ("0", "1", "x", "z", "X", "Z"):
+                value, code = first.lower(), line[1:].strip()
+            elif first in ("b", "B"):
+                value, code = line[1:].split()
+                value = value.lower()
+            else:
+                continue
+            for instance, pin, width in codes.get(code, ()):
+                changes.append((instance, pin, width, value.rjust(width, value[0] if value[0] in "xz" else "0")))
+        settle()
+    return energy
+
+
 # POWER
+try:
+    energies, sram_leakage = macro_energies(SRAM_LIBERTY, MACRO)
+except (OSError, ValueError, StopIteration) as error:
+    finish([*failures, f"{SRAM_LIBERTY} cannot be read for internal power: {error}"])
+scopes = {f"{bench_top}.dut.{bank}": bank for bank in banks}
 power = {}
 for name, (start, end, vcd) in windows.items():
     environment = dict(os.environ, POWER_LIBERTY=f"{CELL_LIBERTY} {SRAM_LIBERTY}", POWER_NETLIST=str(netlist_path),
@@ -201,15 +377,26 @@ for name, (start, end, vcd) in windows.items():
     total = re.search(r"^Total\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+([-0-9.eE+]+)", report, re.M)
     counts = dict((source, int(count)) for source, count in re.findall(r"^(\w+)\s+(\d+)\s*$", report, re.M))
     macros = re.search(r"^macro instances: (\d+)", report, re.M)
+    macro_pins = re.search(r"^macro inputs: (\d+) with activity of (\d+)", report, re.M)
     rows = re.findall(r"^\s*[-0-9.eE+]+\s+[-0-9.eE+]+\s+[-0-9.eE+]+\s+([-0-9.eE+]+)\s+(\S+)\s*$", report, re.M)
     parasitics = re.search(r"^parasitics: (.+)$", report, re.M)
     if (result.returncode != 0 or total is None or parasitics is None or "unannotated" not in counts or macros is None
-            or int(macros.group(1)) != len(banks) or len(rows) != len(banks) or re.search(r"^(\[ERROR|Error)", report, re.M)):
+            or int(macros.group(1)) != len(banks) or len(rows) != len(banks) or macro_pins is None
+            or re.search(r"^(\[ERROR|Error)", report, re.M)):
         failures.append(f"no power report for {name}, see {report_path}")
         continue
+    if macro_pins.group(1) != macro_pins.group(2) or int(macro_pins.group(2)) == 0:
+        failures.append(f"{name}: {macro_pins.group(1)} of {macro_pins.group(2)} macro inputs have activity, see {report_path}")
+        continue
+    try:
+        energy = macro_energy(vcd, scopes, energies)
+    except (OSError, ValueError) as error:
+        failures.append(f"{name}: no SRAM estimate from {vcd}: {error}")
+        continue
+    sram = sum(energy.values()) / ((end - start) * 1e-9) + sram_leakage * len(banks)
     macro = sum(float(value) for value, _ in rows)
     fraction = 1 - counts["unannotated"] / max(1, sum(counts.values()))
-    power[name] = (float(total.group(1)), macro, fraction)
+    power[name] = (float(total.group(1)) - macro, sram, macro, fraction)
 
 # REPORT
 if arguments.spef:
@@ -218,44 +405,78 @@ elif database:
     print("  typical corner, functional constraints, no SPEF: wire loads estimated from placement, so every figure is an estimate")
 else:
     print("  typical corner, functional constraints, no SPEF: pin loads only, so every figure is an estimate")
-full = power["full load"][0] - power["full load"][1] if "full load" in power else None
-print(f"  {'workload':<12} {'window ns':>19} {'std cells mW':>12} {'macros mW':>10} {'total mW':>10} "
-      f"{'to full load':>12} {'annotated':>9}")
-for name, (total, macro, fraction) in power.items():
+print(f"  SRAM power is an estimate from the typical Liberty of {MACRO} alone, the internal energy of")
+print("  each pin transition under the enables of that moment and the leakage; 'SRAM sta' is OpenSTA's own figure")
+full = power.get("full load")
+if full and full[0] <= 0:
+    failures.append("full load has no standard-cell power to compare with")
+    full = None
+print(f"  {'workload':<11} {'window ns':<19} {'std cells mW':>12} {'SRAM est. mW':>12} {'total mW':>9} "
+      f"{'std to full':>11} {'total to full':>13} {'SRAM sta mW':>11} {'annotated':>9}")
+for name, (cells, sram, macro, fraction) in power.items():
     start, end, _ = windows[name]
-    ratio = f"{100 * (total - macro) / full:.1f}%" if full else "-"
-    print(f"  {name:<12} {start:>9.1f}-{end:<9.1f} {1e3 * (total - macro):>12.3f} {1e3 * macro:>10.3f} "
-          f"{1e3 * total:>10.3f} {ratio:>12} {100 * fraction:>8.1f}%")
+    cell_ratio = f"{100 * cells / full[0]:.1f}%" if full else "-"
+    total_ratio = f"{100 * (cells + sram) / (full[0] + full[1]):.1f}%" if full else "-"
+    print(f"  {name:<11} {start:>9.1f}-{end:<9.1f} {1e3 * cells:>12.3f} {1e3 * sram:>12.3f} {1e3 * (cells + sram):>9.3f} "
+          f"{cell_ratio:>11} {total_ratio:>13} {1e3 * macro:>11.3f} {100 * fraction:>8.1f}%")
     if fraction < ANNOTATED_LIMIT:
         failures.append(f"{name}: {100 * fraction:.1f}% of pins annotated, under {100 * ANNOTATED_LIMIT:.0f}%")
 
+# The targets hold standard-cell power alone. The ratio with the SRAM estimate is for information.
 for name, limit in (("idle", IDLE_LIMIT), ("watch-only", WATCH_LIMIT)):
     if full is None or name not in power:
         failures.append(f"no {name} ratio: a workload has no power figure")
         continue
-    ratio = (power[name][0] - power[name][1]) / full
+    cells, sram = power[name][:2]
+    ratio = cells / full[0]
     verdict = "PASS" if ratio <= limit else "FAIL"
-    print(f"  {verdict} {name} standard-cell power {100 * ratio:.1f}% of full load, limit {100 * limit:.0f}%")
+    print(f"  {verdict} {name} standard-cell power {100 * ratio:.1f}% of full load, limit {100 * limit:.0f}% "
+          f"({100 * (cells + sram) / (full[0] + full[1]):.1f}% with the SRAM estimate)")
     if ratio > limit:
         failures.append(f"{name} at {100 * ratio:.1f}% of full load, over {100 * limit:.0f}%")
 
 # PEAK WORKLOAD
-try:
-    configured = tomllib.loads(Path(arguments.config).read_text()).get("power", {}).get("workload")
-except (OSError, tomllib.TOMLDecodeError) as error:
-    configured = None
-    failures.append(f"{arguments.config} cannot be read: {error}")
+configured = config.get("power", {}).get("workload")
 if "full load" not in power or "MBIST" not in power:
     failures.append("no peak check: full load or MBIST has no power figure")
 elif configured is None:
     failures.append(f"{arguments.config} names no [power] workload")
 else:
-    peak = max(("full load", "MBIST"), key=lambda name: power[name][0])
+    peak = max(("full load", "MBIST"), key=lambda name: sum(power[name][:2]))
     other = "MBIST" if peak == "full load" else "full load"
     wanted = RUNS[peak][0]
     verdict = "PASS" if wanted in configured.split() else "FAIL"
-    print(f"  {verdict} peak workload {peak} ({wanted}, {1e3 * power[peak][0]:.3f} mW against "
-          f"{1e3 * power[other][0]:.3f} mW), configured {configured!r}")
+    print(f"  {verdict} peak workload {peak} ({wanted}, {1e3 * sum(power[peak][:2]):.3f} mW against "
+          f"{1e3 * sum(power[other][:2]):.3f} mW), configured {configured!r}")
     if verdict == "FAIL":
         failures.append(f"the sign-off power workload {configured!r} is not the peak run {wanted}")
+
+# MBIST ON THE NETLIST
+log = logs.get("MBIST") or ""
+cycles = re.findall(r"^FIGURE mbist_cycles (\d+)\s*$", log, re.M)
+status = re.findall(r"^MBIST_STATUS ([0-9a-fA-F]{8})\b", log, re.M)
+verdict = re.findall(r"^BENCH (PASS|FAIL)\s*$", log, re.M)
+for line in [f"FIGURE mbist_cycles {cycles[-1]}" if cycles else "no FIGURE mbist_cycles line",
+             f"MBIST_STATUS {status[-1]}" if status else "no MBIST_STATUS line",
+             f"BENCH {verdict[-1]}" if verdict else "no BENCH line"]:
+    print(f"  MBIST netlist run: {line}")
+if not cycles or not status:
+    failures.append(f"the MBIST run on the netlist gives no cycle count or status, see {folder / 'mbist_run.log'}")
+else:
+    count = int(cycles[-1])
+    word = int(status[-1], 16)
+    flags = word & 0xFFF
+    done = bool(word >> 12 & 1)
+    problems = []
+    if not MBIST_LOW <= count <= MBIST_HIGH:
+        problems.append(f"{count} cycles outside {MBIST_LOW} to {MBIST_HIGH}")
+    if word >> 16 & 0x3FFF != count:
+        problems.append(f"MBIST_STATUS counts {word >> 16 & 0x3FFF} cycles")
+    if flags or not done:
+        problems.append(f"fail flags {flags:03x}, done {int(done)}")
+    if verdict[-1:] != ["PASS"]:
+        problems.append("the bench run does not pass")
+    print(f"  {'FAIL' if problems else 'PASS'} MBIST on the netlist in {count} cycles (limits {MBIST_LOW} to "
+          f"{MBIST_HIGH}), fail flags {flags:03x}, done {int(done)}")
+    failures += [f"MBIST on the netlist: {problem}" for problem in problems]
 finish(failures)
