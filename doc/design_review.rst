@@ -2,12 +2,14 @@ Saffron-DBG design review
 =========================
 
 The plan of ``saffron_dbg`` was reviewed against the partition hand-off sheet before design
-work, by working concrete cases through it and recomputing its budgets. Every row below is a
-case that failed against the plan, with the fix now in the Saffron-DBG specification. Rows 1 to
+work, by working concrete cases through it and recomputing its budgets. Each of rows 1 to 15 is
+a case that failed against the plan, with the fix now in the Saffron-DBG specification. Rows 1 to
 9 are the findings of that review, and rows 10 to 15 are further cases that failed against the
-plan. Every covering test named here has run and passes on the RTL, the bench through the
-sign-off bench check. Bench runs are runs of the
-top-level testbench with the named ``+test=`` value.
+plan. Rows 16 to 19 come from the same kind of review of four later changes for timing closure
+and MBIST coverage, and give the failing case or, where none was found, the case worked through,
+with the next routed run's sign-off named where only that run can show the result. Every other
+covering test named here has run and passes on the RTL, the bench through the sign-off bench
+check. Bench runs are runs of the top-level testbench with the named ``+test=`` value.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,75 @@ top-level testbench with the named ``+test=`` value.
      - Every address keeps one background and its complement through all six elements.
      - MBIST fault-injection test in tests/mbist/: all 40 cases of coupling between words
        detected
+   * - 16
+     - No failing case. The six copies of the data phase address (``compare_addr``, one per
+       comparator pair) share the reset, gated clock and ``hready_q`` enable of ``txn_addr``, so
+       with wait states, after a reset and around a change of ``DEBUG_EN`` every comparator pair
+       sees the address that the data comparators and the encoder see, in the same cycle. A
+       transaction that completes in cycle 0 is loaded at edge 1, matched at edge 2 and halts
+       at edge 4. In the netlist, register merging folds the unkept ``txn_addr`` into the copy
+       of pair 1 (flops named ``g_addr_cmp[2].u_comparator.txn_addr``), which therefore also
+       drives the encoder's delay line and the data comparators' lane selects, and the design
+       gains 160 flops rather than 192. All of them are behind two gate levels, 97.2% of the
+       4,471 flops are behind a gate, and the seven clk_sys chains hold 603 or 604 flops.
+     - low
+     - None needed for function. At the flow's global route stage the worst setup path is no
+       longer a comparator path. If ``txn_addr`` is to stay a register of its own, as the change
+       intends, it must be added to ``synth_kept_registers``.
+     - bench run test=halt: every comparator, also in range mode, halts 4 cycles after the
+       completion cycle with 0 to 3 wait states. The merged register, the comparator setup
+       paths and the netlist's match to the RTL only by the next routed run's sign-off
+   * - 17
+     - No failing case. Odd bits see {w0; up(r0,r0,w0,r0,w1); up(r1,r1,w0,r0,w0);
+       down(r0,r0,w1,r1,w1); down(r1,r1,w1,r1,w0); r0} and even bits {w1; up(r1,r1,w0,r0,w0);
+       up(r0,r0,w0,r0,w1); down(r1,r1,w1,r1,w0); down(r0,r0,w1,r1,w1); r1}, so every bit keeps
+       the double read, a non-transition write of each value read back before the next write,
+       and both transitions in both address orders. ``solid_q`` passes through the same two
+       stages as ``data_q``, so a read issued in cycle t is compared with its own word in t+2.
+       The march with and without the solid words was worked through for every
+       single-cell fault, every ordered bit pair of a word and every bit pair between words in
+       both address orders, from six start words. No case detected before is lost, and a
+       stuck-open word that returns the last word read is now caught at every row instead of
+       only the first and last. The run stays at 11,268 cycles and leaves 0x5555_5555 in every
+       word.
+     - none
+     - None needed.
+     - MBIST fault-injection test in tests/mbist/: 185 cases pass, 164 detected and the 16
+       listed misses. Bench run test=mbist: ``CYCLES`` 11,268 and the buffer reads 0x5555_5555
+       after MBIST. No test covers coupling between words from an odd to an even bit, or between
+       two even bits, yet
+   * - 18
+     - No failing case. Every bank input ends in a buf_4 placed 20 to 35 um below its pin, or
+       within about 200 um of the 8 to 16 pins of an MBIST data net. A buf_4 reaches the 0.6 ns
+       limit at slow only near 0.37 pF, the load of some 1,900 um of wire, so the limit holds
+       whatever the trunk does. At the clock tree stage of this commit, 1,048 of the 1,068 bank
+       input pins hang on such a buffer and 20 ``A_DIN`` pins of segment 2 on hold delay cells
+       16 to 29 um from the pin, and the worst bank input slew at slow is 0.155 ns on placement
+       estimates. The drivers only add delay ahead of the bank pins, so hold gains and the worst
+       bank input setup slack at slow is +2.78 ns. ``A_DOUT`` is not touched, and the inserted
+       cells are non-inverting, so readout and MBIST keep their function.
+     - none
+     - None needed.
+     - the next routed run's sign-off: slew at the bank pins at slow, slack at the bank inputs,
+       and the bench on the final netlist, test=mbist and test=trace included
+   * - 19
+     - A far leaf is moved to the centroid of its registers even when they lie in two distant
+       groups. At the clock tree stage of this commit, ``clkbuf_4_10__f_jtag_tck`` clocks three
+       TAP flops near (880, 1240) um and the TAP reset synchroniser (``u_tap.u_trst_sync``) near
+       (315, 440) um. It is moved to (654, 1001) um, about 465 um and 900 um from the two
+       groups, and the synchroniser's clock pins see 245 ps of slew at typical (293 ps at slow)
+       on placement estimates, against sign-off's 150 ps, and ``repair_clock_slew`` cannot
+       upsize a buf_16. Also, 14 of the 18 repeaters sit on the tck tree, and the stages of each
+       tck-side Gray synchroniser are spread over five to seven leaves behind different
+       repeaters. In ``u_core_to_host.u_wr_gray_sync`` stage[6] is clocked 0.12 ns after
+       stage[9] at fast, leaving 0.10 ns of hold slack, on the kind of path that failed hold in
+       run eco-02. Port registers are balanced after the move and stay within 0.25 ns of the mean
+       at slow, inside sign-off's window but not the 0.125 ns of the specification, as in
+       route-02.
+     - medium
+     - Flow change, not made yet: a leaf whose registers spread wider than the cluster diameter
+       is split by position into one buffer per group, as ``split_clock_fanout`` splits a
+       crowded net, rather than moved to their centroid. The stages of each ``dbg_sync`` are
+       kept on one leaf and get no repeater of their own.
+     - the next routed run's sign-off: clock pin slew at typical and hold at fast. No test
+       covers it before routing
