@@ -111,6 +111,7 @@ set eco_steps {electrical setup hold electrical}
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_clock_slew_target 0.14      ;# ns at slow on extracted wires
+set eco_clock_group_diameter 400    ;# um; registers of one leaf further apart get a buffer a group
 set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 set eco_antenna_rounds 3

@@ -33,7 +33,8 @@ proc worse {before after class} {
   return [expr {$new < min(0.0, $old) - $eco_tolerance_ns}]
 }
 
-set current $backend_dir/route.odb
+file copy $backend_dir/route.odb $eco_dir/start.odb
+set current $eco_dir/start.odb
 lassign [measure $current start] spef figures
 set index 0
 foreach step $eco_steps {

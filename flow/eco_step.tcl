@@ -12,22 +12,143 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# FAR CLOCK GROUPS
+# A leaf buffer whose registers lie in two distant groups was moved between them by the tree
+# step, so both groups see a long wire: 245 ps at typical on the TAP reset synchroniser. Such
+# a leaf's registers are split by position into groups of their own, each behind a new
+# buffer beside it.
+proc split_clock_groups {sinks diameter} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[[sta::sta_to_db_pin $sink] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $diameter || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered {}
+  foreach sink $sinks x $xs y $ys {
+    lappend ordered [list [expr {$axis ? $y : $x}] $sink]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set widest 0
+  set cut 1
+  for {set index 1} {$index < [llength $ordered]} {incr index} {
+    set gap [expr {[lindex $ordered $index 0] - [lindex $ordered [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set first {}
+  set second {}
+  foreach item [lrange $ordered 0 [expr {$cut - 1}]] { lappend first [lindex $item 1] }
+  foreach item [lrange $ordered $cut end] { lappend second [lindex $item 1] }
+  return [concat [split_clock_groups $first $diameter] [split_clock_groups $second $diameter]]
+}
+
+proc split_far_clock_leaves {diameter_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  foreach driver [clock_drivers] {
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach pin [load_pins $driver] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {![[$inst getMaster] isSequential] || [string match *lgcp* [[$inst getMaster] getName]]} { set leaf 0; break }
+      lappend sinks $pin
+    }
+    if {!$leaf || [llength $sinks] < 2} continue
+    set groups [split_clock_groups $sinks [expr {$diameter_um * $dbu}]]
+    if {[llength $groups] < 2} continue
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $group {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -location $location \
+        -buffer_name clock_group -net_name clock_group
+      incr inserted
+    }
+  }
+  puts "split_far_clock_leaves: $inserted buffers inserted"
+}
+
+# FANOUT BY POSITION
+# repair_design meets the fanout limit on the trunks to the bank drivers by hanging the far
+# loads on one small buffer, which added up to 2.3 ns to a routed MBIST path. Such a net's
+# loads are instead grouped by position, each group behind a buf_8 at its middle.
+proc split_signal_fanout {limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set groups [expr {int(ceil(double([llength $loads]) / ($limit - 1)))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set sorted [lsort -integer -index 0 $loads]
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+      set group [lrange $sorted $start [expr {$start + $size - 1}]]
+      set group_pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load x y pin
+        lappend group_pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group_pins -location $location \
+        -buffer_name fanout_group -net_name fanout_group
+      incr inserted
+    }
+  }
+  puts "split_signal_fanout: $inserted buffers inserted"
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
-unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 switch -- $step {
   electrical {
+    split_far_clock_leaves $eco_clock_group_diameter
     # The scan enable tree is held by case analysis in func, and the resizer skips it then.
+    # The smallest buffers are barred, because fanout repair chose buf_1 for the long trunks
+    # to the bank drivers and added 1.7 ns to a routed MBIST path.
     unset_case_analysis [get_ports scan_en]
+    split_signal_fanout 8
+    set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_clock_slew $eco_clock_slew_target
   }
   setup {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    # Buffer removal crashes in this build on routed nets (UnbufferMove, stitchTrees).
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
   }
   hold {
+    unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   default {

@@ -33,6 +33,10 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_clock_slew 0.12
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+# Hold repair pads paths that setup shares: in one run a mailbox pointer went from -0.09 to
+# -0.17 ns behind six delay cells. A second setup pass sizes around them, keeping every
+# buffer so that hold stands.
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $backend_dir/global_route_congestion.rpt
 estimate_parasitics -global_routing
