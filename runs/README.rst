@@ -116,6 +116,22 @@ macros) with its utilization, or the routed cell area.
      - 0
      - 0 router violations, 0 antenna nets; decks not run
      - see eco-03
+   * - `correlation-01 <correlation-01.rst>`_
+     - the flow's timing against sign-off's, on route-02's final database
+     - -0.438 (flow now and sign-off; flow before -0.045)
+     - -1.69
+     - -0.007 (flow), -0.009 (sign-off), fast
+     - none
+     - none
+     - none
+   * - `route-03 <route-03.rst>`_
+     - closure flow on the address copies, detailed route and ECO trials; sign-off not run
+     - -0.088 (func, slow, extracted with sign-off's rules)
+     - -0.22
+     - +0.033 (fast)
+     - 0
+     - 0 router violations, 1 antenna net
+     - 20,485 cells before the back end
    * - `tap-fence <tap-fence.rst>`_
      - global placement, failed
      - none
