@@ -288,3 +288,32 @@ Open items
   ``jtag_trst_n`` at power-on, and the standard run asserts both resets together.
 * The clock gating script does not judge that the port registers sit behind equal gate depth.
   Sign-off's port skew check covers their arrival.
+
+Clock-pin slew
+--------------
+
+``scripts/check_clock_slew.tcl`` (``make check-clock-slew``, also run by ``make signoff``)
+reads the final database with the corner SPEFs of the final stage, whose capacitance is scaled
+as sign-off scales it, in each of func, shift and mbist with slow, typical and fast loaded. It
+walks each clock from its source through buffers, inverters, clock gates and muxes and reads
+the slew at every pin. The SDC sets no clock-path limit, so the check holds the clock pins of
+registers and banks to the specification's 150 ps at typical and reports the worst pin at slow
+and fast. A cell of another kind on a clock net, a pin without a slew or a mode in which no
+pin was read fails the check.
+
+On route-04, in every mode:
+
+=========  ====================  ====================  ====================
+clock      slow (reported)       typical (judged)      fast (reported)
+=========  ====================  ====================  ====================
+clk_sys    0.143 ns              0.089 ns              0.058 ns
+tck        0.060 ns              0.038 ns              0.025 ns
+=========  ====================  ====================  ====================
+
+On route-02's final database, where sign-off had found 290 ps at 19 pins, the check fails with
+the same figure::
+
+    check_clock_slew: func typ tck: 460 pins, worst 0.2904 ns at push_word[22]$_DFF_PN0_/CLK, limit 0.1500 ns
+    check_clock_slew: mode func: 38 slews over the clock-path limit: FAIL
+
+The 38 are the rising and falling edges of those 19 pins.
