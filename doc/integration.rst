@@ -388,17 +388,15 @@ and with the pin of ``halt`` moved to the north edge of the abstract with::
 What is not signed off
 ----------------------
 
-The views come from route-02, which sign-off left open. These misses stand in
-``signoff/pending``:
+The figures in the tables above come from route-02. The closure run route-04, with the
+address copies, the bank input drivers and the MBIST solid words, was signed off as open,
+with these misses in ``signoff/pending``:
 
-* Setup at the slow corner, -0.438 ns on 10 endpoints, from the comparators' shared address
-  register to the match flops of far comparators. No port path is among them.
-* Hold at the fast corner, -0.009 ns on one endpoint, from ``scan_in[5]`` to the head of
-  chain 5.
-* Slew at 64 pins at the slow corner, the bank inputs driven by small wire buffers, worst
-  1.34 ns against 0.60 ns.
-* Clock-pin slew at typical, 290 ps against 150 ps at 19 flops of a TAP register that lie
-  550 um from their clock buffer.
+* ``jtag_tdo`` misses its half-cycle output budget by 2 ps at the slow corner in every mode.
+  The chip should allow for it in its TDO timing until it is closed.
+* One hold delay cell drives 353 fF at slow against its 300 fF limit, on an internal net.
+* MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
+  apart.
 
 The abstract carries no antenna figures, so the chip needs its own diodes at the nets that it
 joins to the block's pins.

@@ -110,8 +110,12 @@ fails or hangs. A mutant that survives gets a better test. When it changes nothi
 specification defines at the ports, it stays a survivor and is listed below with the reason.
 The RTL is never changed to remove one.
 
-Five mutants survive the draw of the current RTL. For each we worked out from the specification
-what the change could break at the ports, and found nothing that a test could check.
+Five mutants survived the draw of the frozen RTL in route-02's run. For each we worked out
+from the specification what the change could break at the ports, and found nothing that a
+test could check. In route-04's run, on the RTL with the address copies and the MBIST solid
+words, mutants 5, 28 and 100 survive, sign-off set mutant 25 aside by its rule (a clock
+gate's enable held open) and proved mutant 103 equivalent, so 28 of 30 and 19 of 20 are
+caught.
 
 .. list-table::
    :header-rows: 1

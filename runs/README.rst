@@ -132,6 +132,15 @@ macros) with its utilization, or the routed cell area.
      - 0
      - 0 router violations, 1 antenna net
      - 20,485 cells before the back end
+   * - `route-04 <route-04.rst>`_
+     - closure run on the final RTL from an empty build, ECO and final views, full sign-off
+       (SIGNOFF OPEN)
+     - -0.0018 (jtag_tdo output budget, slow); every register path met
+     - -0.002
+     - +0.031 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations
+     - 557,142 um2 of cells, 64.6%
    * - `tap-fence <tap-fence.rst>`_
      - global placement, failed
      - none
@@ -147,4 +156,4 @@ TopMetal1 straps and edge bars red outlines, pins black).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. The sign-off command
 writes it when it runs with ``--record`` (``make signoff SIGNOFF_RECORD=--record``), and its
-record check compares later runs with it. The present file comes from run route-02.
+record check compares later runs with it. The present file comes from run route-04.

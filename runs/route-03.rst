@@ -51,5 +51,7 @@ as the cell's pins; the session now renames such nets first (the start figures m
 -0.207 to -0.216 ns of TNS). And setup repair crashed in its buffer removal
 (``rsz::Resizer::stitchTrees``, signal 11), which the setup step now skips.
 
-The trials were stopped there, since the closing run (route-04) was by then routed on the
-final RTL. Sign-off did not run on route-03.
+In the second trial the setup step then resized 6 cells and rerouted 14 nets, and its
+session stopped on a line of the step script that was being rewritten at that moment
+(``invalid command name "t_case_analysis"``). The trials ended there, since the closing run
+(route-04) was by then routed on the final RTL. Sign-off did not run on route-03.

@@ -69,3 +69,40 @@ review had found 900 um from its leaf buffer. Two misses are left:
 
 Clock-pin slew, from the project's own check on the same parasitics, is 0.089 ns on clk_sys
 and 0.038 ns on tck at typical in every mode, against 0.150 ns.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_RECORD=--record``, with every stage found up to date::
+
+    OPEN  electrical   22 of 28 items passed, 119 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold13252/X 352.9 fF (at most 300)
+    OPEN  slack        57 of 60 items passed, 120 s
+            fail output_setup/func/slow_1p08V_125C: -0.001762 ns (at least 0), jtag_tdo$_DFF_PN0_/Q to jtag_tdo; 1 of 37 endpoints miss, by 0.001762 ns in all
+    PASS  clocks       24 of 24 items passed, 244 s
+    PASS  ir           2 of 2 items passed, 342 s
+    PASS  lvs          10 of 10 items passed, 459 s
+    PASS  mutants      2 of 2 items passed, 463 s
+    SIGNOFF OPEN saffron_dbg (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The capacitance miss also shows at typical (317 fF) in every mode, and the output miss in
+shift (-0.001625 ns) and mbist. The flow's final report had read both exactly: setup
+-0.002 ns on ``jtag_tdo``, hold +0.031 ns at fast (sign-off +0.031366 ns) and one
+capacitance pin.
+
+==========================================  ====================  ====================
+figure                                      route-02              route-04
+==========================================  ====================  ====================
+setup WNS, slow (worst item)                -0.438 ns, 10 ends    -0.0018 ns, 1 port
+hold WNS, fast                              -0.009 ns             +0.031 ns
+pins over slew / capacitance                64 / 0                0 / 1
+clock-pin slew at typical                   290 ps                88.9 ps
+IR drop at the peak workload                0.26%                 0.31% at 45.7 mW
+cells (logic)                               20,089                20,222
+routed cell area, utilization               538,273 um2, 63.8%    557,142 um2, 64.6%
+DRC, LVS, antenna                           clean                 clean
+==========================================  ====================  ====================
+
+The first start of this sign-off run was stopped after its slack group, because the
+pending row for the port miss had been keyed ``setup/*``, which sign-off reported as a row
+under which nothing fails. The row was keyed ``output_setup/*`` and the run started again.

@@ -5,20 +5,22 @@ saffron_dbg,bench_encoder_txn_per_cycle,1
 saffron_dbg,bench_idle_end_ns,29240.5
 saffron_dbg,bench_idle_start_ns,3808.2
 saffron_dbg,bench_mbist_cycles,11268
+saffron_dbg,bench_sram_checked_cycles,12415
+saffron_dbg,bench_sram_enabled_cycles,13
 saffron_dbg,bench_watch_end_ns,38131.8
 saffron_dbg,bench_watch_start_ns,12182.8
 saffron_dbg,bench_workload_end_ns,23824
 saffron_dbg,bench_workload_start_ns,13141.1
-saffron_dbg,cell_area_um2,538273
+saffron_dbg,cell_area_um2,557142
 saffron_dbg,core_area_um2,2.34281e+06
 saffron_dbg,die_area_um2,2.41096e+06
-saffron_dbg,excepted_endpoints,10484
+saffron_dbg,excepted_endpoints,10786
 saffron_dbg,exceptions,19
-saffron_dbg,hold_slack_ns,-0.009409
+saffron_dbg,hold_slack_ns,0.031365
 saffron_dbg,max_delays_ns,83.333
 saffron_dbg,period_ns,8.333
-saffron_dbg,power_mw,42.1439
-saffron_dbg,setup_slack_ns,-0.438378
-saffron_dbg,synth_cells,20089
-saffron_dbg,timed_endpoints,41759
-saffron_dbg,wire_length_um,2.47087e+06
+saffron_dbg,power_mw,45.741
+saffron_dbg,setup_slack_ns,-0.001762
+saffron_dbg,synth_cells,20224
+saffron_dbg,timed_endpoints,43229
+saffron_dbg,wire_length_um,2.47264e+06

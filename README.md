@@ -9,59 +9,69 @@ JTAG and the CPU through a mailbox window on its own bus.
 
 <img src="runs/backend_routed.png" width="480" alt="routed layout">
 
-The picture is the routed design of run route-02: the SRAM band in the north, the logic
+The picture is the routed design of run route-04: the SRAM band in the north, the logic
 south of it, the TAP at the north end of the central channel.
 
-**Status: not signed off.** The RTL is frozen at commit 27d2e29. The flow of commit 10c8866
-builds it to GDS (run route-02), and a full `signoff run` with `--record` has run on the
-result: DRC and LVS are clean, and setup, hold, slew and clock-pin slew miss by the figures
-below. Those misses stand in `signoff/pending`, and the record of the run is
-`runs/signoff.csv`. The figures below come from route-02 unless the table names another run.
+**Status: not signed off.** Commit 005c5e5 was built from an empty build folder to GDS (run
+route-04), and `make signoff SIGNOFF_RECORD=--record` ran the sign-off command and the
+project's own checks on it. The verdict is SIGNOFF OPEN: 27 checks pass, and slack and
+electrical are open with the two misses below, each in `signoff/pending`. The record of the
+run is `runs/signoff.csv`. The figures below come from route-04 at commit 005c5e5 unless the
+table names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_sys setup, slow corner, extracted, 5% OCV | 0 ns slack | -0.438 ns on 10 endpoints (shared comparator address register to far match flops) | route-02 |
-| tck and JTAG half-cycle paths | 45% of TCK for the pad ring | met | route-02 |
-| hold, slow, typical and fast | 0 ns slack | -0.009 ns at fast on 1 endpoint (scan_in[5]) | route-02 |
-| equivalence with the synthesized netlist and the RTL | proved | passes | route-02 |
-| gate-level simulation, synthesized and final netlists | every run passes | passes | route-02 |
-| static IR drop at the peak workload | 1.6% | 0.26% (3.1 mV) at 42.1 mW | route-02 |
-| slew, capacitance, fanout | the kit's and the SDC's limits | 64 slew pins over at slow (bank inputs), fanout met | route-02 |
-| clock-pin slew at typical | 150 ps | 290 ps at 19 pins of one TAP register | route-02 |
-| port registers about the mean clock arrival | 3% of the period or 500 ps | met | route-02 |
-| antenna | none | none | route-02 |
-| DRC and LVS | clean | clean | route-02 |
-| size | about 31,000 cells | 20,089 cells flat at N_ADDR_CMP = 12 (planned size corrected) | route-02 |
-| outline | 1.5:1 at 56% | 1,892.64 x 1,273.86 um die (2,410,958 um2), 1.497:1 core, 55.8% | route-02 |
-| match to halt | 5 cycles at most | 4 cycles | bench run test=halt |
-| throughput at peak | 1 transaction and 1 word a cycle | 1.0 and 1.0 | bench run test=workload |
-| MBIST run length | under 12,000 cycles | 11,268 cycles | bench run test=mbist |
-| MBIST fault classes | all detected | 108 of 140 cases; 32 cases of coupling within a word are listed misses | tests/mbist |
-| flops behind clock gates | 90% at least | 97.1% | own clock gating script |
-| idle and watch-only power | 15% and 40% of full load | 8.8% and 31.7% (full load 21.9 mW of standard cells); SRAM power from its typical model only | own power script, route-02 |
-| bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | 11 of 11 runs; 98.4% and 96.9%; 27 of 30 and 18 of 20 | sign-off, route-02 |
-| scan shift through every chain, no unknown output after reset | pass | pass on the routed netlist | own scripts, route-02 |
+| clk_sys and tck setup, slow corner, extracted, 5% OCV | 0 ns slack | every register path met; `jtag_tdo` misses its output budget by 0.002 ns (below) | route-04 |
+| JTAG port budgets, from the TCK pin | 45% of the TCK period | `jtag_tdo` 0.0018 ns over at slow in func, shift and mbist; the other JTAG ports met | route-04 |
+| bus, mailbox, halt and freeze budgets | 4.2, 3.7 and 3.3 ns | met | route-04 |
+| hold, slow, typical and fast | 0 ns slack | +0.031 ns at fast | route-04 |
+| equivalence with the synthesized netlist and the RTL | proved | passes | route-04 |
+| gate-level simulation, synthesized and final netlists | every run passes | 22 of 22 | route-04 |
+| static IR drop at the peak workload (MBIST) | 1.6% | 0.31% (3.7 mV) at 45.7 mW | route-04 |
+| slew, capacitance, fanout | the kit's and the SDC's limits | slew and fanout met; one hold delay cell at 353 fF against 300 fF (below) | route-04 |
+| clock-pin slew at typical | 150 ps | 88.9 ps (own check: clk_sys 0.089 ns, tck 0.038 ns in every mode) | route-04 |
+| port registers about the mean clock arrival | 3% of the period or 500 ps | met | route-04 |
+| antenna | none | none | route-04 |
+| DRC and LVS | clean | 0 violations, LVS clean | route-04 |
+| size | 27,000 cells, 1.5 times allowed | 20,222 cells (29,379 placed with fill, taps and repair) | route-04 |
+| outline | die at most 2,411,000 um2 | 1,892.64 x 1,273.86 um (2,410,958 um2); 56.2% at the floorplan, 64.6% routed | route-04 |
+| match to halt | 5 cycles at most | 4 cycles | bench run test=halt, route-04 |
+| throughput at peak | 1 transaction and 1 word a cycle | 1.0 and 1.0 | bench run test=workload, route-04 |
+| no SRAM enabled in idle or watch-only, one segment at most while tracing | checked by simulation | passes in all 11 runs on RTL and netlists (12,415 cycles checked in test=mbist, 48,760 in test=jtag) | bench, route-04 |
+| MBIST run length | under 12,000 cycles | 11,268 cycles, also on the routed netlist | bench run test=mbist and own power script, route-04 |
+| MBIST fault classes | all detected | 164 of 180 cases; 16 cases of coupling within a word are listed misses (below) | tests/mbist, commit 4fabfe1 |
+| flops behind clock gates | 90% at least | 97.2% | own clock gating script, route-04 |
+| idle and watch-only power | 15% and 40% of full load | 8.7% and 37.3% of standard-cell full load (24.5 mW); 4.8% and 20.5% of 44.7 mW with the SRAM estimate (20.1 mW, from the macro's typical model) | own power script, route-04 |
+| bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | 11 of 11 runs; 98.4% lines and 97.0% branches; 28 of 30 and 19 of 20 | sign-off, route-04 |
+| scan shift through every chain, no unknown output after reset | pass | pass on the routed netlist | own scripts, route-04 |
+| TopMetal2 left to the chip | no shape | none | own TopMetal2 check, route-04 |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface specification and the review table; the RTL of every
-unit at full size, now frozen; the testbench and reference model with coverage and mutants; the
-MBIST fault-injection test; the flow from synthesis to GDS, with `make signoff` running the
-sign-off command and the own checks; the hand-off views (abstract and three timing models);
-DRC, LVS, equivalence, gate-level simulation, crossings, structure, the grid, routing, antennas,
-IR drop and power; the own scan, X, gating and workload power checks.
+unit at full size, with the comparator address copies and the MBIST solid words; the testbench
+and reference model with coverage, mutants and the SRAM enable check; the MBIST fault-injection
+test; the flow from synthesis to GDS, timed on sign-off's parasitics and Liberty (run
+correlation-01), with `make signoff` running the sign-off command and the own checks; the
+hand-off views and their check; DRC, LVS, equivalence, gate-level simulation, crossings,
+structure, the grid, routing, antennas, IR drop, power, clock-pin slew and hold; the own scan,
+X, gating, workload power and clock slew checks.
 
 Open, each in `signoff/pending` with its figure:
-- Setup at the slow corner on 10 comparator match paths (-0.438 ns) and one scan input hold
-  at the fast corner (-0.009 ns).
-- Slew at 64 bank input pins, driven by small wire buffers.
-- Clock-pin slew at 19 flops of a TAP register that sit 550 um from their clock buffer.
+- `jtag_tdo` misses its half-cycle output budget by 0.0018 ns at slow. The ECO's setup step
+  found no repair on that port path (TDO flop, port buffer, pin).
+- One hold delay cell (`hold13252`) drives 353 fF at slow against its 300 fF limit. The
+  ECO's electrical step keeps delay cells barred and did not buffer the net.
+- MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
+  apart, after three different attempts (doc/mbist.rst). Every data word of the march writes
+  such bits alike, and a third data pair does not fit in the spare cycles.
+- The far clock leaf placement of the tree step has the flaw that the review found (row 19).
+  The ECO splits far register groups, which kept every clock pin under 150 ps at typical in
+  route-04, but the tree step itself is not yet changed.
 
-A second ECO script (run eco-02) closed setup but left more slew, hold and antenna misses,
-and was reverted. A trial with a larger setup margin alone (run eco-03) left the worst path
-at -0.413 ns, because the repair times on nominal extraction. The next round times setup on
-an extraction scaled to the slow corner, repairs fewer cells at a time, extracts between
-rounds and loops the antenna repair. The five surviving mutants are listed with their reasons in the
+Run route-03 and the ECO trials on it found the faults that the ECO now avoids, and run
+route-04 records the closure run. The hand-off views are built by `make handoff`, and release
+1.0 has not been cut. The three mutants that survive route-04's draw are listed with their reasons in the
 verification notes.
 
 ## Building and testing
