@@ -116,6 +116,31 @@ foreach inverter $tdo_inverters {
   puts "[$inverter getName] moved from [$tree_net getName] to [$tck_port_net getName]"
 }
 
+# The builder also hangs buffers under the inverter for its two flops, which put 0.26 ns on
+# the TDO output path in route-04 and took jtag_tdo 2 ps past its budget. The inverter drives
+# the flops beside it directly.
+set tdo_buffers {}
+set branch_nets [list [[[lindex $tdo_inverters 0] findITerm Y] getNet]]
+while {[llength $branch_nets]} {
+  set branch_nets [lassign $branch_nets branch_net]
+  foreach iterm [$branch_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend tdo_buffers [$inst getName]
+      lappend branch_nets [[$inst findITerm X] getNet]
+    }
+  }
+}
+foreach name $tdo_buffers {
+  if {[llength [get_cells -quiet $name]] != 1} {
+    error "TDO branch buffer $name does not match exactly one cell"
+  }
+}
+if {[llength $tdo_buffers]} {
+  puts "removing TDO branch buffers $tdo_buffers"
+  remove_buffers {*}$tdo_buffers
+}
+
 # The rest of the tck tree leaves the port through a buffer at the pin, so that the port
 # drives two short wires and its slow edge never reaches the TDO branch.
 set tree_loads {}

@@ -127,12 +127,44 @@ proc split_signal_fanout {limit} {
   puts "split_signal_fanout: $inserted buffers inserted"
 }
 
+# DELAY CELLS ON LONG WIRES
+# Hold repair can leave a delay cell driving a long trunk past its capacitance limit. A
+# buffer at the middle of the loads takes the wire, which only adds delay to a hold path.
+proc buffer_delay_cell_loads {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set inserted 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/X\s+.*\(VIOLATED\)} $line -> cell]} continue
+    if {![string match sg13g2_dlygate* [get_property [get_cells $cell] ref_name]]} continue
+    if {[info exists buffered($cell)]} continue
+    set buffered($cell) 1
+    set net [get_nets -of_objects [get_pins $cell/X]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+      -buffer_name delay_load -net_name delay_load
+    incr inserted
+  }
+  puts "buffer_delay_cell_loads: $inserted buffers inserted"
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
 switch -- $step {
   electrical {
     split_far_clock_leaves $eco_clock_group_diameter
+    buffer_delay_cell_loads
     # The scan enable tree is held by case analysis in func, and the resizer skips it then.
     # The smallest buffers are barred, because fanout repair chose buf_1 for the long trunks
     # to the bank drivers and added 1.7 ns to a routed MBIST path.

@@ -141,6 +141,14 @@ macros) with its utilization, or the routed cell area.
      - 0
      - 0 (kit deck), 0 router violations
      - 557,142 um2 of cells, 64.6%
+   * - `eco-04 <eco-04.rst>`_
+     - trials of the fixes for route-04's two misses, on copies; sign-off not run
+     - +0.149 at jtag_tdo after the tree (estimate)
+     - none
+     - +0.031 (fast)
+     - none
+     - decks not run
+     - see eco-04
    * - `tap-fence <tap-fence.rst>`_
      - global placement, failed
      - none

@@ -70,7 +70,11 @@ Open, each in `signoff/pending` with its figure:
   route-04, but the tree step itself is not yet changed.
 
 Run route-03 and the ECO trials on it found the faults that the ECO now avoids, and run
-route-04 records the closure run. The hand-off views are built by `make handoff`, and release
+route-04 records the closure run. After route-04, the tree step removes the buffers that the
+builder puts under the TDO inverter and the ECO buffers a delay cell's long wire. Trials on
+copies (run eco-04) show both misses gone (`jtag_tdo` +0.149 ns after the tree, no
+capacitance pin over after the ECO), but no full run of the present flow has been signed off
+yet. The hand-off views are built by `make handoff`, and release
 1.0 has not been cut. The three mutants that survive route-04's draw are listed with their reasons in the
 verification notes.
 
