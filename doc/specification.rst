@@ -611,7 +611,8 @@ The clock tree is built without latency balancing between its gated and free bra
 Balancing would pad the shallow branches with buffer chains, and most of those run in every
 workload, so gated registers are clocked later than free-running ones and timing repair
 allows for the difference. The port registers get delay cells on branches of their own, which
-bring them to within 0.125 ns of the mean arrival at the slow corner.
+bring them near the mean arrival. Sign-off holds them to 0.5 ns of it for ``clk_sys`` and
+1.5 ns for ``jtag_tck``.
 
 Clocks, resets and modes
 ------------------------

@@ -16,7 +16,7 @@ VIEW_ABSTRACT := $(VIEWS_DIR)/saffron_dbg.lef
 VIEW_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/saffron_dbg_$(corner).spef)
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/saffron_dbg_$(corner).lib)
 VIEW_EARLY_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/saffron_dbg_$(corner)_min.lib)
-VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/saffron_dbg_$(mode).sdc)
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/saffron_dbg_$(mode)_$(corner).sdc))
 VIEW_PORTS := $(foreach setting,$(VIEW_SETTINGS),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ports/$(setting)_$(corner).tsv))
 VIEW_FILES := $(VIEW_LAYOUT) $(VIEW_NETLIST) $(VIEW_SUPPLY_NETLIST) $(VIEW_ABSTRACT) $(VIEW_PARASITICS) $(VIEW_TIMING) $(VIEW_EARLY_TIMING) $(VIEW_CONSTRAINTS)
 
@@ -81,11 +81,13 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing_rule,$(corner))))
 
 # MODE CONSTRAINTS
+# One file for each mode and corner, each from a session with only that corner loaded.
 $(VIEWS_STAMPS)/constraints_%.sha: $(VIEWS_DATABASE) FORCE | $(VIEWS_STAMPS)
-	$(STAMP) $@ $(BACKEND_DIR)/final.odb flow/views_sdc.tcl $(VIEWS_COMMON) constraints/$*.sdc constraints/ports.sdc constraints/crossings.sdc
+	$(STAMP) $@ $(BACKEND_DIR)/final.odb flow/views_sdc.tcl $(VIEWS_COMMON) constraints/$(firstword $(subst _, ,$*)).sdc constraints/ports.sdc constraints/crossings.sdc
 
 $(VIEW_CONSTRAINTS): $(VIEWS_DIR)/saffron_dbg_%.sdc: $(VIEWS_STAMPS)/constraints_%.sha $(VIEW_PARASITICS) | $(VIEWS_LOGS)
-	VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl > $(VIEWS_LOGS)/constraints_$*.log
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD) flow/views_sdc.tcl > $(VIEWS_LOGS)/constraints_$*.log
 
 # PORT TIMING
 # The reference for the view check: each port's paths at one corner, once as signed off and

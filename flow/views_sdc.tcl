@@ -1,16 +1,17 @@
 source flow/views_common.tcl
 
 set mode $::env(VIEW_MODE)
-set corners {slow typ fast}
+set corner $::env(VIEW_CORNER)
 file mkdir $views_dir
 read_db $backend_dir/final.odb
 remove_supply_ports
-read_view_libraries $corners
+read_view_libraries $corner
 
-# MODE CONSTRAINTS
-# All three corners are loaded with their SPEF before the constraints are read, so that each
-# budget counts from the one register that lies nearest the mean clock arrival at every
-# corner. The written file resolves that choice and every expression of the sources.
-read_view_parasitics $corners
+# MODE CONSTRAINTS OF ONE CORNER
+# Sign-off times one corner a session, and each corner's budgets count from the register
+# nearest that corner's mean clock arrival. No tck register lies within a few ps of the mean
+# at all three corners, so the file of each corner is written with only that corner and its
+# SPEF loaded, and resolves the same register as sign-off.
+read_view_parasitics $corner
 read_view_constraints $mode
-write_sdc -no_timestamp -digits 6 $views_dir/${design_top}_$mode.sdc
+write_sdc -no_timestamp -digits 6 $views_dir/${design_top}_${mode}_$corner.sdc

@@ -688,7 +688,7 @@ def sdc_lines(path, load_scale):
     return lines, references
 
 
-def check_constraints(path, mode, signoff, errors):
+def check_constraints(path, mode, corner, signoff, errors):
     own, references = sdc_lines(path, 1000.0)
     budgets = sum(1 for line in own if line.startswith(("set_input_delay", "set_output_delay")))
     if not budgets:
@@ -696,27 +696,26 @@ def check_constraints(path, mode, signoff, errors):
     for clock, pins in references.items():
         if len(pins) != 1:
             errors.append(f"{path}: budgets of {clock} count from {len(pins)} registers")
+    folder = signoff_folder(signoff, mode, corner)
+    theirs, _ = sdc_lines(folder / "effective.sdc", 1.0)
+    if own != theirs:
+        first = next((index for index, (line, other) in enumerate(zip(own, theirs)) if line != other), min(len(own), len(theirs)))
+        errors.append(f"{path}: line {first + 1} of the commands differs from sign-off's {folder.name}: "
+                      f"'{own[first] if first < len(own) else 'end of file'}'")
+    _, signoff_references, sinks = read_signoff_timing(folder / "sta.tsv")
     offsets = []
-    for corner in CORNER_VOLTAGES:
-        folder = signoff_folder(signoff, mode, corner)
-        theirs, _ = sdc_lines(folder / "effective.sdc", 1.0)
-        if own != theirs:
-            first = next((index for index, (line, other) in enumerate(zip(own, theirs)) if line != other), min(len(own), len(theirs)))
-            errors.append(f"{path}: line {first + 1} of the commands differs from sign-off's {folder.name}: "
-                          f"'{own[first] if first < len(own) else 'end of file'}'")
-        _, signoff_references, sinks = read_signoff_timing(folder / "sta.tsv")
-        for clock, pins in references.items():
-            pin = sorted(pins)[0]
-            if clock not in signoff_references or (clock, pin) not in sinks:
-                errors.append(f"{path}: {pin} is no register of {clock} at sign-off's {folder.name}")
-                continue
-            offset = sinks[(clock, pin)] - signoff_references[clock][1]
-            offsets.append(offset)
-            if abs(offset) > REFERENCE_TOLERANCE_NS:
-                errors.append(f"{path}: {clock} budgets count from {pin}, {1000 * offset:+.1f} ps from sign-off's "
-                              f"{signoff_references[clock][0]} at {folder.name}")
+    for clock, pins in references.items():
+        pin = sorted(pins)[0]
+        if clock not in signoff_references or (clock, pin) not in sinks:
+            errors.append(f"{path}: {pin} is no register of {clock} at sign-off's {folder.name}")
+            continue
+        offset = sinks[(clock, pin)] - signoff_references[clock][1]
+        offsets.append(offset)
+        if abs(offset) > REFERENCE_TOLERANCE_NS:
+            errors.append(f"{path}: {clock} budgets count from {pin}, {1000 * offset:+.1f} ps from sign-off's "
+                          f"{signoff_references[clock][0]} at {folder.name}")
     worst = max((abs(offset) for offset in offsets), default=0.0)
-    print(f"check_views: {path}: {len(own)} commands, {budgets} port delays, as sign-off read them at all three corners; "
+    print(f"check_views: {path}: {len(own)} commands, {budgets} port delays, as sign-off read them at {folder.name}; "
           f"budgets count from {', '.join(sorted(pin for pins in references.values() for pin in pins))}, "
           f"within {1000 * worst:.1f} ps of sign-off's registers")
 
@@ -777,8 +776,10 @@ def main():
     attempt(views / f"{top}_pg.v", lambda: check_copy(views / f"{top}_pg.v", arguments.backend / "final_pg.v", errors))
     attempt(views / f"{top}.lef", lambda: check_lef(views / f"{top}.lef", top, ports, sides, taps, errors))
     for mode in MODES:
-        attempt(views / f"{top}_{mode}.sdc", lambda mode=mode: check_constraints(views / f"{top}_{mode}.sdc", mode, arguments.signoff, errors))
-    loads = attempt(views / f"{top}_func.sdc", lambda: read_loads(views / f"{top}_func.sdc")) or {}
+        for corner in CORNER_VOLTAGES:
+            sdc = views / f"{top}_{mode}_{corner}.sdc"
+            attempt(sdc, lambda sdc=sdc, mode=mode, corner=corner: check_constraints(sdc, mode, corner, arguments.signoff, errors))
+    loads = attempt(views / f"{top}_func_typ.sdc", lambda: read_loads(views / f"{top}_func_typ.sdc")) or {}
 
     for corner in CORNER_VOLTAGES:
         spef = views / f"{top}_{corner}.spef"
@@ -807,7 +808,7 @@ def main():
         print(f"check_views: {len(errors)} errors: FAIL")
         return 1
     print(f"check_views: GDS, netlists, abstract, {2 * len(CORNER_VOLTAGES)} timing models, {len(CORNER_VOLTAGES)} SPEF and "
-          f"{len(MODES)} SDC agree with the database, the floorplan and sign-off: PASS")
+          f"{len(MODES) * len(CORNER_VOLTAGES)} SDC agree with the database, the floorplan and sign-off: PASS")
     return 0
 
 
