@@ -169,8 +169,9 @@ check. Bench runs are runs of the top-level testbench with the named ``+test=`` 
        longer a comparator path. If ``txn_addr`` is to stay a register of its own, as the change
        intends, it must be added to ``synth_kept_registers``.
      - bench run test=halt: every comparator, also in range mode, halts 4 cycles after the
-       completion cycle with 0 to 3 wait states. The merged register, the comparator setup
-       paths and the netlist's match to the RTL only by the next routed run's sign-off
+       completion cycle with 0 to 3 wait states. Sign-off of release 1.0: equivalence of the
+       netlists with the RTL proved, and the comparator match paths met at slow (worst
+       +0.049 ns, ``g_addr_cmp[4]``)
    * - 17
      - No failing case. Odd bits see {w0; up(r0,r0,w0,r0,w1); up(r1,r1,w0,r0,w0);
        down(r0,r0,w1,r1,w1); down(r1,r1,w1,r1,w0); r0} and even bits {w1; up(r1,r1,w0,r0,w0);
@@ -202,8 +203,9 @@ check. Bench runs are runs of the top-level testbench with the named ``+test=`` 
        cells are non-inverting, so readout and MBIST keep their function.
      - none
      - None needed.
-     - the next routed run's sign-off: slew at the bank pins at slow, slack at the bank inputs,
-       and the bench on the final netlist, test=mbist and test=trace included
+     - sign-off of release 1.0: no pin over its slew limit (worst bank pin 0.174 ns at slow,
+       ``A_BIST_DIN[21]`` of bank 2_2), setup and hold met at the bank inputs, and all 11
+       bench runs pass on the final netlist
    * - 19
      - A far leaf is moved to the centroid of its registers even when they lie in two distant
        groups. At the clock tree stage of this commit, ``clkbuf_4_10__f_jtag_tck`` clocks three
@@ -223,5 +225,6 @@ check. Bench runs are runs of the top-level testbench with the named ``+test=`` 
        is split by position into one buffer per group, as ``split_clock_fanout`` splits a
        crowded net, rather than moved to their centroid. The stages of each ``dbg_sync`` are
        kept on one leaf and get no repeater of their own.
-     - the next routed run's sign-off: clock pin slew at typical and hold at fast. No test
-       covers it before routing
+     - sign-off of release 1.0: clock-pin slew 106.9 ps at typical and hold +0.030 ns at fast,
+       with the ECO's split of far groups. The flaw in the tree step itself stays open, and no
+       test covers it before routing

@@ -8,8 +8,8 @@ assume at each port and how to read the hand-off views. Port functions are in th
 specification (section Ports), and the behaviour at the ports and registers is in the
 Saffron-DBG interface specification.
 
-Every figure below that is taken from a layout comes from the final database of run route-02,
-which is not signed off (see the last section).
+Every figure below that is taken from a layout comes from the final database of release 1.0
+(run release-1.0, commit ef4f776), which sign-off passed.
 
 Ports
 -----
@@ -17,8 +17,8 @@ Ports
 Budgets are the port delays of the block's constraints. A budget counts either from the mean
 clock arrival at the block's registers, as sign-off defines it, or from the clock pin. Inputs
 are driven by sg13g2_buf_2 and outputs load 20 fF in every mode. The slacks are sign-off's
-worst path per endpoint in route-02, setup at the slow corner and hold at the fast corner, in
-func mode except for the scan ports, whose setup is timed in shift only.
+worst path per endpoint in release 1.0, setup at the slow corner and hold at the fast corner,
+each the worst of func, shift and mbist.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ func mode except for the scan ports, whose setup is timed in shift only.
      - in
      - asynchronous, bound of 8.333 ns to its synchroniser
      - the port
-     - 7.486 ns
+     - 7.519 ns
      - not checked
    * - ``bus_haddr``, ``bus_htrans``, ``bus_hwrite``, ``bus_hsize``, ``bus_hburst``,
        ``bus_hprot``, ``bus_hmastlock``, ``bus_hwdata``, ``bus_hrdata``, ``bus_hready``,
@@ -54,20 +54,20 @@ func mode except for the scan ports, whose setup is timed in shift only.
      - in
      - 4.2 ns, 0 ns
      - ``clk_sys`` mean
-     - 0.254 ns
-     - 0.102 ns
+     - 0.175 ns
+     - 0.045 ns
    * - ``mbox_hrdata[31:0]``
      - out
      - 3.7 ns, 0 ns
      - ``clk_sys`` mean
-     - 1.374 ns
-     - 0.186 ns
+     - 2.192 ns
+     - 0.143 ns
    * - ``halt``
      - out
      - 3.3 ns, 0 ns
      - ``clk_sys`` mean
-     - 3.510 ns
-     - 0.326 ns
+     - 3.401 ns
+     - 0.369 ns
    * - **east edge**
      -
      -
@@ -78,8 +78,8 @@ func mode except for the scan ports, whose setup is timed in shift only.
      - out
      - 3.3 ns, 0 ns
      - ``clk_sys`` mean
-     - 3.904 ns
-     - 0.160 ns
+     - 3.464 ns
+     - 0.227 ns
    * - **north edge**
      -
      -
@@ -96,20 +96,20 @@ func mode except for the scan ports, whose setup is timed in shift only.
      - in
      - asynchronous, bound of 25 ns to its synchroniser
      - the port
-     - 23.879 ns
+     - 20.552 ns
      - not checked
    * - ``jtag_tms``, ``jtag_tdi``
      - in
      - 22.5 ns, 0 ns after the falling edge
      - ``jtag_tck`` pin
-     - 0.598 ns
-     - 24.520 ns
+     - 0.702 ns
+     - 24.510 ns
    * - ``jtag_tdo``, ``jtag_tdo_oe``
      - out
      - 22.5 ns, 0 ns, launched on the falling edge
      - ``jtag_tck`` pin
-     - 0.005 ns
-     - 25.316 ns
+     - 0.101 ns
+     - 25.227 ns
    * - **west edge**
      -
      -
@@ -126,30 +126,30 @@ func mode except for the scan ports, whose setup is timed in shift only.
      - in
      - 22.5 ns, 0 ns, ``scan_in[7]`` after the falling edge of TCK
      - ``clk_sys`` mean, chain 7 ``jtag_tck`` mean
-     - 22.848 ns
-     - -0.009 ns
+     - 22.653 ns
+     - 0.097 ns
    * - ``scan_out[7:0]``
      - out
      - 22.5 ns, 0 ns
      - as ``scan_in``
-     - 23.746 ns
-     - 0.177 ns
+     - 24.365 ns
+     - 0.050 ns
 
 The TMS and TDI hold figure is our own session's, because sign-off lists only the worst path
 at each endpoint, and no TAP flop's worst hold path starts at these pins. The JTAG ports are
 half-cycle paths both ways, with 1.0 ns inside the block (Saffron-DBG specification, section
-Budgets), so TDO is close to its limit at the slow corner. ``bus_hburst``, ``bus_hmastlock``, ``bus_hresp``, ``bus_htrans[0]`` and
-``bus_hprot[3:2]`` are observed but read by nothing, and they are ports so that the port list
-is the whole master port.
+Budgets). ``jtag_tdo_oe`` leaves 0.10 ns of it at the slow corner and ``jtag_tdo`` 0.21 ns.
+``bus_hburst``, ``bus_hmastlock``, ``bus_hresp``, ``bus_htrans[0]`` and ``bus_hprot[3:2]`` are
+observed but read by nothing, and they are ports so that the port list is the whole master
+port.
 
-The mean arrival that the budgets count from lies 2.511, 1.582 and 1.042 ns after the
-``clk_sys`` pin at the slow, typical and fast corners, and 1.547, 0.997 and 0.680 ns after the
-``jtag_tck`` pin, with sg13g2_buf_2 driving the pin. Most bus inputs enter a hold delay cell at
-the pin, because the capture registers are clocked that late. Each input loads its net with
-one cell, except that ``jtag_tck`` also feeds the inverter of the TDO branch, the resets also
-carry antenna diodes and the unread bus inputs feed nothing. The largest port loads are those
-of the resets (136 and 218 fF at the slow corner) and ``clk_sys`` (73 fF). The timing models
-give the load of every port.
+The mean arrival that the budgets count from lies 2.451, 1.541 and 1.018 ns after the
+``clk_sys`` pin at the slow, typical and fast corners, and 1.592, 1.033 and 0.708 ns after the
+``jtag_tck`` pin, with sg13g2_buf_2 driving the pin. Each input loads its net with one cell,
+except that ``jtag_tck`` also feeds the inverter of the TDO branch, ``jtag_trst_n``
+also carries an antenna diode and the unread bus inputs feed nothing. The largest input loads are those
+of the resets (120 fF on ``rst_sys_n`` and 212 fF on ``jtag_trst_n`` at the slow corner) and
+``clk_sys`` (82 fF). The timing models give the load of every port.
 
 Clocks
 ------
@@ -204,13 +204,13 @@ Test
 
 Every flop is a scan flop. Shift runs at 20 MHz with ``test_mode`` and ``scan_en`` high, and
 ``scan_en`` opens every clock gate. ``scan_out`` carries chain data only in shift. The chains
-of route-02, as the scan shift script traces them in the final netlist:
+of release 1.0, as the scan shift script traces them in the final netlist:
 
 =======  ====================================  ============  =====  ============
 chain    ports                                 clock         flops  shift cycles
 =======  ====================================  ============  =====  ============
-0 to 5   ``scan_in[k]`` to ``scan_out[k]``     ``clk_sys``   580    580
-6        ``scan_in[6]`` to ``scan_out[6]``     ``clk_sys``   581    581
+0 to 3   ``scan_in[k]`` to ``scan_out[k]``     ``clk_sys``   603    603
+4 to 6   ``scan_in[k]`` to ``scan_out[k]``     ``clk_sys``   604    604
 7        ``scan_in[7]`` to ``scan_out[7]``     ``jtag_tck``  247    246
 =======  ====================================  ============  =====  ============
 
@@ -258,8 +258,8 @@ Each bar is a pin of its own in the abstract and in the supply netlist, and the 
 five of each rail. TopMetal2 is left empty for the chip.
 
 The block holds its static drop to 1.6% of 1.2 V (19.2 mV) at the peak workload's own power,
-which is 2% at 1.25 times the peak draw. In route-02 sign-off measured 0.19% (2.29 mV) on VDD and
-0.26% (3.12 mV) on VSS at 42.1 mW, on the MBIST run of the testbench (all twelve banks, mbist
+which is 2% at 1.25 times the peak draw. In release 1.0 sign-off measured 0.25% (2.97 mV) on
+VDD and 0.32% (3.79 mV) on VSS at 45.9 mW, on the MBIST run of the testbench (all twelve banks, mbist
 mode, typical corner), with ideal supplies at the ten feed points. The chip's own drop adds to
 it.
 
@@ -272,7 +272,7 @@ Hand-off views
 the same database, so it runs after the sign-off command. ``make signoff`` builds the views
 ahead of that command. With ``BACKEND_DIR=folder`` both targets take a copy of a final database
 as it stands and rebuild no stage. The figures in these notes come from views that
-``make handoff`` built from route-02's final database.
+``make handoff`` built from the final database of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +298,9 @@ as it stands and rebuild no stage. The figures in these notes come from views th
      - ``saffron_dbg_CORNER.spef``
      - the extraction of each corner, as sign-off reads it
    * - constraints
-     - ``saffron_dbg_MODE.sdc``
-     - the block's constraints of func, shift and mbist, as sign-off reads them
+     - ``saffron_dbg_MODE_CORNER.sdc``
+     - the block's constraints of func, shift and mbist at slow, typ and fast, as sign-off
+       reads them
 
 Timing models. Each corner is written in a session with only that corner loaded, from the
 corner's SPEF and the func constraints without ``set_driving_cell`` and ``set_load``.
@@ -325,12 +326,16 @@ same file with capacitance scaled in the ``*C_UNIT`` header line. The views take
 stage's nominal extraction, made with the same rules, and scale it in the same way (1.12 PF
 at slow, 1 PF at typ, 0.88 PF at fast). Read them with ``read_spef -corner``.
 
-Constraints. Each mode's SDC is written by ``write_sdc`` from a session that reads the mode's
-constraint files as signed off, not a concatenation of them, after all three corners and
-their SPEF are loaded. It resolves every expression of the sources, and each budget counts
-from one register that lies nearest the mean clock arrival at every corner
-(``mbist_fail_row[30]$_DFF_PN0_/CLK`` for ``clk_sys`` and
-``u_mailbox.u_core_to_host.rd_gray_q[0]$_DFF_PN0_/CLK`` for ``jtag_tck`` in route-02). The
+Constraints. Each SDC is written by ``write_sdc`` from a session that reads the mode's
+constraint files as signed off, not a concatenation of them, with only its corner and that
+corner's SPEF loaded. It resolves every expression of the sources. The budgets count from the
+register nearest the corner's mean clock arrival, as at sign-off, which differs by corner.
+In release 1.0 these are ``g_addr_cmp[11].u_comparator.cfg_ctrl[2]$_DFF_PN0_/CLK``,
+``g_addr_cmp[7].u_comparator.cfg_ctrl[1]$_DFF_PN0_/CLK`` and
+``g_addr_cmp[0].u_comparator.cfg_ctrl[1]$_DFF_PN0_/CLK`` for ``clk_sys`` at slow, typ and fast,
+and ``push_word[9]$_DFF_PN0_/CLK`` at slow and fast and ``u_tap.ir_shift_q[2]$_DFF_PN0_/CLK`` at
+typ for ``jtag_tck``. No ``jtag_tck`` register lies within 15 ps of the mean at all three
+corners, so one file for every corner would shift the typical budgets by that much. The
 names are those of the final netlist, so a chip that times the block flat reads the file in
 the scope of the block's instance. Driving cells and loads are those of sign-off, with
 capacitance in pF.
@@ -349,9 +354,9 @@ fails on a file that is missing or a line that it cannot read.
   configuration, and nothing is drawn on TopMetal2.
 * Each SPEF has its corner's ``*C_UNIT`` and is otherwise the final stage's SPEF, and
   sign-off's SPEF of that corner, line for line.
-* Each SDC holds the same commands as sign-off's effective SDC of that mode at every corner,
-  apart from the register that the budgets count from, whose arrival must lie within 5 ps of
-  the register that sign-off chose at that corner.
+* Each SDC holds the same commands as sign-off's effective SDC of its mode and corner, apart
+  from the register that the budgets count from, whose arrival must lie within 5 ps of the
+  register that sign-off chose there.
 * The reference for the models is a timing session of our own (``flow/views_ports.tcl``, with
   its tables in ``build/views/ports``), one corner loaded, which reads the same libraries, SPEF and func constraints as sign-off. As
   signed off, it must list the same worst path at every endpoint that starts or ends at a port,
@@ -361,42 +366,47 @@ fails on a file that is missing or a line that it cannot read.
   flat timing. Each model figure must lie within 5 ps of the session's, with an output table
   read at its pin capacitance plus the block's 20 fF load.
 
-Results on route-02:
+Results on release 1.0:
 
 =======  =====================  ==================  ====================  ====================
 corner   port paths against     442 setup and       latest clock-to-      earliest clock-to-
          sign-off               hold figures        output, 90 tables     output, 90 tables
 =======  =====================  ==================  ====================  ====================
-slow     541, within 0.0 ps     within 0.0 ps       within 2.3 ps         within 2.3 ps
-typ      555, within 0.0 ps     within 0.0 ps       within 2.2 ps         within 2.2 ps
-fast     556, within 0.0 ps     within 0.0 ps       within 1.9 ps         within 1.9 ps
+slow     548, within 0.0 ps     within 0.0 ps       within 2.8 ps         within 2.8 ps
+typ      548, within 0.0 ps     within 0.0 ps       within 2.7 ps         within 2.7 ps
+fast     548, within 0.0 ps     within 0.0 ps       within 3.8 ps         within 3.8 ps
 =======  =====================  ==================  ====================  ====================
 
-The budget registers of the SDC lie within 4.1 ps of sign-off's at every corner. The output
-tables read a lumped load where the session reduces the RC network, which accounts for their
-2.3 ps. The clock insertion arcs of the models are not compared.
+The budget registers of all nine SDC files are sign-off's own (0.0 ps). The output tables read
+a lumped load where the session reduces the RC network, which accounts for their 3.8 ps. The
+clock insertion arcs of the models are not compared.
 
-We ran the check on two bad copies of the views. With the fall setup of ``bus_haddr[3]`` in the
-slow model raised by 50 ps it failed with::
+We ran the check on three bad copies of the views. With the fall setup of ``bus_haddr[3]`` in
+the slow model raised by 50 ps it failed with::
 
     build/h_views_bad/saffron_dbg_slow.lib: bus_haddr[3] setup (fall at the port, clk_sys rise): model -0.84979 ns, flat timing -0.89979 ns (u_mailbox.offset_q[1]$_DFF_PN0_/D), +50.0 ps apart (limit 5 ps)
 
-and with the pin of ``halt`` moved to the north edge of the abstract with::
+with the pin of ``halt`` moved to the north edge of the abstract with::
 
     build/h_views_bad/saffron_dbg.lef: pin halt lies on the north edge, where the floorplan puts it south
 
-What is not signed off
-----------------------
+and with the slow file of func copied over the typical one with::
 
-The figures in the tables above come from route-02. The closure run route-04, with the
-address copies, the bank input drivers and the MBIST solid words, was signed off as open,
-with these misses in ``signoff/pending``:
+    /var/cache/lead/views_bad/saffron_dbg_func_typ.sdc: tck budgets count from push_word[9]$_DFF_PN0_/CLK, +15.3 ps from sign-off's u_tap.ir_shift_q[2]$_DFF_PN0_/CLK at typ_1p20V_25C
 
-* ``jtag_tdo`` misses its half-cycle output budget by 2 ps at the slow corner in every mode.
-  The chip should allow for it in its TDO timing until it is closed.
-* One hold delay cell drives 353 fF at slow against its 300 fF limit, on an internal net.
+The first two copies were made from route-02's views, the third from release 1.0's. The same
+error, three times, failed ``make handoff`` in run release-1.0's first attempt, when each mode
+had one SDC for all three corners.
+
+What is open
+------------
+
+Release 1.0 passed sign-off (SIGNOFF PASS in every mode) and the project's own checks. One
+target of the block stays open, and the chip should know of it:
+
 * MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
-  apart.
+  apart (see the MBIST coverage notes). A bank that passes MBIST may still hold such a
+  fault.
 
 The abstract carries no antenna figures, so the chip needs its own diodes at the nets that it
 joins to the block's pins.

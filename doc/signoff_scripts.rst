@@ -229,17 +229,23 @@ script. The ratio with the SRAM estimate is printed for information. It fails wh
   not the run with the higher total of full load and MBIST,
 * the MBIST run does not pass its own checks on the netlist (see below).
 
-On run route-02 (its final netlist and typical SPEF) the script passed in about ten minutes on
-four cores. Power is in mW, and every run had 99.9% of its pins annotated:
+On release 1.0 (run release-1.0, its final netlist and typical SPEF) the script passed in
+about ten minutes on four cores. Power is in mW, and every run had 99.8% of its pins
+annotated:
 
 ==========  ================  =========  ===============  =====  ==========  ==========
 workload    window (ns)       std cells  SRAM (estimate)  total  std ratio   total ratio
 ==========  ================  =========  ===============  =====  ==========  ==========
-full load   13,141 to 23,824  21.87      20.14            42.01  100%        100%
-watch-only  12,183 to 38,132  6.92       0.00             6.93   31.7%       16.5%
-idle        3,808 to 29,241   1.92       0.00             1.92   8.8%        4.6%
-MBIST       6,155 to 100,046  10.29      56.95            67.24  47.1%       160.1%
+full load   13,141 to 23,824  24.82      20.14            44.96  100%        100%
+watch-only  12,183 to 38,132  9.20       0.00             9.20   37.1%       20.5%
+idle        3,808 to 29,241   2.14       0.00             2.14   8.6%        4.8%
+MBIST       6,155 to 100,046  14.12      56.95            71.07  56.9%       158.1%
 ==========  ================  =========  ===============  =====  ==========  ==========
+
+Against route-02, standard-cell power rose by 2.95 mW at full load and by 2.28 mW in
+watch-only, whose ratio went from 31.7% to 37.1%, against the limit of 40%. The design gained
+the address copies, the bank input drivers and the tree changes of closure in between, and the
+rise has not been broken down by cell.
 
 MBIST is the peak workload, which matches the configured ``test=mbist``.
 
@@ -251,7 +257,7 @@ The bench starts March SS on all twelve banks with a packet from the host, polls
 ``MBIST_STATUS`` through the window until done and prints the cycle count. The script quotes the run's lines and fails when the
 ``FIGURE mbist_cycles`` or ``MBIST_STATUS`` line is missing, the count is outside 11,264 to
 11,999 or differs from ``MBIST_STATUS[29:16]``, a fail flag is set, done is not, or the run
-does not end with ``BENCH PASS``. On route-02 it printed::
+does not end with ``BENCH PASS``. On release 1.0 it printed::
 
      MBIST netlist run: FIGURE mbist_cycles 11268
      MBIST netlist run: MBIST_STATUS 2c041000
@@ -301,13 +307,13 @@ registers and banks to the specification's 150 ps at typical and reports the wor
 and fast. A cell of another kind on a clock net, a pin without a slew or a mode in which no
 pin was read fails the check.
 
-On route-04, in every mode:
+On release 1.0, in every mode:
 
 =========  ====================  ====================  ====================
 clock      slow (reported)       typical (judged)      fast (reported)
 =========  ====================  ====================  ====================
-clk_sys    0.143 ns              0.089 ns              0.058 ns
-tck        0.060 ns              0.038 ns              0.025 ns
+clk_sys    0.162 ns              0.107 ns              0.076 ns
+tck        0.087 ns              0.054 ns              0.034 ns
 =========  ====================  ====================  ====================
 
 On route-02's final database, where sign-off had found 290 ps at 19 pins, the check fails with

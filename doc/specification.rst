@@ -669,7 +669,10 @@ are recorded in the run records.
 
 The RTL is frozen at commit 27d2e29, whose flat netlist has 20,089 cells and 351,770 um2 of
 standard cells. A later RTL change needs a reason from a report, a review finding or a failing
-test, and is listed in the run records with that reason.
+test, and is listed in the run records with that reason. Two such changes followed, the
+comparator address copies and the MBIST solid words (rows 16 and 17 of the review table), and
+the flat netlist of release 1.0 has 20,224 cells, of which sign-off counts 20,222 with buffers
+and ties aside.
 
 Floorplan
 ---------

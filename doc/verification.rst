@@ -100,7 +100,8 @@ enables ahead of the bank instances::
 
 A second copy with ``A_MEN`` of bank 5 tied high failed ``test=idle`` at the first cycle
 checked (cycle 353, "SRAM enabled in idle: banks 020 enabled"). Neither change is in the RTL.
-Coverage, mutants and the power workload have not been run with the bank model yet.
+Since route-04, sign-off's bench, coverage and mutant runs and the power script's runs all
+simulate the banks with this model.
 
 Mutants
 -------
@@ -112,10 +113,9 @@ The RTL is never changed to remove one.
 
 Five mutants survived the draw of the frozen RTL in route-02's run. For each we worked out
 from the specification what the change could break at the ports, and found nothing that a
-test could check. In route-04's run, on the RTL with the address copies and the MBIST solid
-words, mutants 5, 28 and 100 survive, sign-off set mutant 25 aside by its rule (a clock
-gate's enable held open) and proved mutant 103 equivalent, so 28 of 30 and 19 of 20 are
-caught.
+test could check. In the runs of route-04 and release 1.0, on the RTL with the address copies
+and the MBIST solid words, mutants 5, 28 and 100 survive and sign-off counts mutants 25, 94
+and 103 as equivalent, so 28 of 30 and 19 of 20 are caught.
 
 .. list-table::
    :header-rows: 1
@@ -180,10 +180,11 @@ caught in the full sign-off run of route-02.
 What was run
 ------------
 
-The full sign-off run of route-02 passes the bench, coverage and mutants checks on the frozen
-RTL and the current bench. All 11 runs pass, coverage reaches 98.4% of lines and 96.9% of branches, and
-27 of 30 mutants are caught over all modules and 18 of 20 in control logic, with one more
-proved equivalent there.
+The sign-off run of release 1.0 passes the bench, coverage and mutants checks on the RTL and
+bench of commit ef4f776. All 11 runs pass on the RTL and on both netlists, coverage reaches
+98.4% of lines and 97.0% of branches, and 28 of 30 mutants are caught over all modules and 19
+of 20 in control logic. The full sign-off run of route-02, on the frozen RTL before the
+address copies and the solid words, had caught 27 of 30 and 18 of 20.
 
 Each survivor was also planted by hand in a scratch copy of the RTL, one mutation per copy, and
 the eleven runs were repeated on it, once from an all-zero start and once from an all-ones start.

@@ -149,6 +149,15 @@ macros) with its utilization, or the routed cell area.
      - none
      - decks not run
      - see eco-04
+   * - `release-1.0 <release-1.0.rst>`_
+     - both closure fixes through the whole flow from a clean checkout, ECO, final views,
+       full sign-off (SIGNOFF PASS); release 1.0 at commit ef4f776
+     - +0.049 (func, slow, extracted)
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations
+     - 563,144 um2 of cells, 64.9%
    * - `tap-fence <tap-fence.rst>`_
      - global placement, failed
      - none
@@ -164,4 +173,4 @@ TopMetal1 straps and edge bars red outlines, pins black).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. The sign-off command
 writes it when it runs with ``--record`` (``make signoff SIGNOFF_RECORD=--record``), and its
-record check compares later runs with it. The present file comes from run route-04.
+record check compares later runs with it. The present file comes from run release-1.0.

@@ -9,42 +9,46 @@ JTAG and the CPU through a mailbox window on its own bus.
 
 <img src="runs/backend_routed.png" width="480" alt="routed layout">
 
-The picture is the routed design of run route-04: the SRAM band in the north, the logic
-south of it, the TAP at the north end of the central channel.
+The picture is the routed design of release 1.0 (run release-1.0): the SRAM band in the
+north, the logic south of it, the TAP at the north end of the central channel.
 
-**Status: not signed off.** Commit 005c5e5 was built from an empty build folder to GDS (run
-route-04), and `make signoff SIGNOFF_RECORD=--record` ran the sign-off command and the
-project's own checks on it. The verdict is SIGNOFF OPEN: 27 checks pass, and slack and
-electrical are open with the two misses below, each in `signoff/pending`. The record of the
-run is `runs/signoff.csv`. The figures below come from route-04 at commit 005c5e5 unless the
-table names another source.
+**Status: release 1.0, signed off.** Release 1.0 is commit ef4f776 (tag `v1.0`). `make signoff
+SIGNOFF_RECORD=--record` on a clean checkout of it built every stage from an empty build
+folder to GDS and the hand-off views, and ran the sign-off command and the project's own
+checks. The verdict is SIGNOFF PASS (28 checks pass, 6 not applicable), every own check
+passes, and `signoff run signoff/saffron_dbg.toml --release` then gave SIGNOFF PASS as well. One
+target of the project's own stays open in `signoff/pending` (MBIST coverage within a word,
+below). The record of the run is `runs/release-1.0.rst`, and `runs/signoff.csv` holds its
+figures. Every figure below comes from that run at commit ef4f776 unless the table names
+another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clk_sys and tck setup, slow corner, extracted, 5% OCV | 0 ns slack | every register path met; `jtag_tdo` misses its output budget by 0.002 ns (below) | route-04 |
-| JTAG port budgets, from the TCK pin | 45% of the TCK period | `jtag_tdo` 0.0018 ns over at slow in func, shift and mbist; the other JTAG ports met | route-04 |
-| bus, mailbox, halt and freeze budgets | 4.2, 3.7 and 3.3 ns | met | route-04 |
-| hold, slow, typical and fast | 0 ns slack | +0.031 ns at fast | route-04 |
-| equivalence with the synthesized netlist and the RTL | proved | passes | route-04 |
-| gate-level simulation, synthesized and final netlists | every run passes | 22 of 22 | route-04 |
-| static IR drop at the peak workload (MBIST) | 1.6% | 0.31% (3.7 mV) at 45.7 mW | route-04 |
-| slew, capacitance, fanout | the kit's and the SDC's limits | slew and fanout met; one hold delay cell at 353 fF against 300 fF (below) | route-04 |
-| clock-pin slew at typical | 150 ps | 88.9 ps (own check: clk_sys 0.089 ns, tck 0.038 ns in every mode) | route-04 |
-| port registers about the mean clock arrival | 3% of the period or 500 ps | met | route-04 |
-| antenna | none | none | route-04 |
-| DRC and LVS | clean | 0 violations, LVS clean | route-04 |
-| size | 27,000 cells, 1.5 times allowed | 20,222 cells (29,379 placed with fill, taps and repair) | route-04 |
-| outline | die at most 2,411,000 um2 | 1,892.64 x 1,273.86 um (2,410,958 um2); 56.2% at the floorplan, 64.6% routed | route-04 |
-| match to halt | 5 cycles at most | 4 cycles | bench run test=halt, route-04 |
-| throughput at peak | 1 transaction and 1 word a cycle | 1.0 and 1.0 | bench run test=workload, route-04 |
-| no SRAM enabled in idle or watch-only, one segment at most while tracing | checked by simulation | passes in all 11 runs on RTL and netlists (12,415 cycles checked in test=mbist, 48,760 in test=jtag) | bench, route-04 |
-| MBIST run length | under 12,000 cycles | 11,268 cycles, also on the routed netlist | bench run test=mbist and own power script, route-04 |
-| MBIST fault classes | all detected | 164 of 180 cases; 16 cases of coupling within a word are listed misses (below) | tests/mbist, commit 4fabfe1 |
-| flops behind clock gates | 90% at least | 97.2% | own clock gating script, route-04 |
-| idle and watch-only power | 15% and 40% of full load | 8.7% and 37.3% of standard-cell full load (24.5 mW); 4.8% and 20.5% of 44.7 mW with the SRAM estimate (20.1 mW, from the macro's typical model) | own power script, route-04 |
-| bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | 11 of 11 runs; 98.4% lines and 97.0% branches; 28 of 30 and 19 of 20 | sign-off, route-04 |
-| scan shift through every chain, no unknown output after reset | pass | pass on the routed netlist | own scripts, route-04 |
-| TopMetal2 left to the chip | no shape | none | own TopMetal2 check, route-04 |
+| clk_sys and tck setup, slow corner, extracted, 5% OCV | 0 ns slack | +0.049 ns (func and mbist), +0.102 ns (shift) | release-1.0 |
+| JTAG port budgets, from the TCK pin | 45% of the TCK period | met; `jtag_tdo_oe` +0.101 ns and `jtag_tdo` +0.210 ns at slow | release-1.0 |
+| bus, mailbox, halt and freeze budgets | 4.2, 3.7 and 3.3 ns | met; bus inputs +0.175 ns at slow | release-1.0 |
+| hold, slow, typical and fast | 0 ns slack | +0.030 ns at fast | release-1.0 |
+| equivalence with the synthesized netlist and the RTL | proved | passes | release-1.0 |
+| gate-level simulation, synthesized and final netlists | every run passes | 22 of 22 | release-1.0 |
+| static IR drop at the peak workload (MBIST) | 1.6% | 0.32% (3.79 mV, VSS) at 45.9 mW | release-1.0 |
+| slew, capacitance, fanout | the kit's and the SDC's limits | met; worst capacitance 269 fF against 300 fF | release-1.0 |
+| clock-pin slew at typical | 150 ps | 106.9 ps (own check: clk_sys 0.107 ns, tck 0.054 ns in every mode) | release-1.0 |
+| port registers about the mean clock arrival | 3% of the period or 500 ps | met; 0.224 ns at slow in func, 1.497 ns against 1.5 ns in shift (below) | release-1.0 |
+| antenna | none | none | release-1.0 |
+| DRC and LVS | clean | 0 violations, LVS clean | release-1.0 |
+| size | 27,000 cells, 1.5 times allowed | 20,222 cells (29,717 placed with fill, taps and repair) | release-1.0 |
+| outline | die at most 2,411,000 um2 | 1,892.64 x 1,273.86 um (2,410,958 um2); 56.2% at the floorplan, 64.9% routed | release-1.0 |
+| match to halt | 5 cycles at most | 4 cycles | bench run test=halt, release-1.0 |
+| throughput at peak | 1 transaction and 1 word a cycle | 1.0 and 1.0 | bench run test=workload, release-1.0 |
+| no SRAM enabled in idle or watch-only, one segment at most while tracing | checked by simulation | passes in all 11 runs on RTL and netlists (12,415 cycles checked in test=mbist, 48,760 in test=jtag) | bench, release-1.0 |
+| MBIST run length | under 12,000 cycles | 11,268 cycles, also on the routed netlist | bench run test=mbist and own power script, release-1.0 |
+| MBIST fault classes | all detected | 164 of 180 cases; 16 cases of coupling within a word are a listed miss (below) | tests/mbist, commit 4fabfe1 |
+| flops behind clock gates | 90% at least | 97.2% (4,348 of 4,471 flops) | own clock gating script, release-1.0 |
+| idle and watch-only power | 15% and 40% of full load | 8.6% and 37.1% of standard-cell full load (24.8 mW); 4.8% and 20.5% of 45.0 mW with the SRAM estimate (20.1 mW, from the macro's typical model) | own power script, release-1.0 |
+| bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | 11 of 11 runs; 98.4% lines and 97.0% branches; 28 of 30 and 19 of 20 | sign-off, release-1.0 |
+| scan shift through every chain, no unknown output after reset | pass | pass on the routed netlist (8 chains, 4,471 flops) | own scripts, release-1.0 |
+| hand-off views against sign-off | within a few ps | port paths 0.0 ps, setup and hold 0.0 ps, clock-to-output 3.8 ps, SDC registers 0.0 ps | own view check, release-1.0 |
+| TopMetal2 left to the chip | no shape | none | own TopMetal2 check, release-1.0 |
 
 ## What is closed and what is open
 
@@ -52,31 +56,24 @@ Closed: the specification, the interface specification and the review table; the
 unit at full size, with the comparator address copies and the MBIST solid words; the testbench
 and reference model with coverage, mutants and the SRAM enable check; the MBIST fault-injection
 test; the flow from synthesis to GDS, timed on sign-off's parasitics and Liberty (run
-correlation-01), with `make signoff` running the sign-off command and the own checks; the
-hand-off views and their check; DRC, LVS, equivalence, gate-level simulation, crossings,
-structure, the grid, routing, antennas, IR drop, power, clock-pin slew and hold; the own scan,
-X, gating, workload power and clock slew checks.
+correlation-01), with `make signoff` running the sign-off command and the own checks; every
+sign-off check in every mode; the hand-off views and their check; the own scan, X, gating,
+workload power, clock slew and TopMetal2 checks; release 1.0.
 
-Open, each in `signoff/pending` with its figure:
-- `jtag_tdo` misses its half-cycle output budget by 0.0018 ns at slow. The ECO's setup step
-  found no repair on that port path (TDO flop, port buffer, pin).
-- One hold delay cell (`hold13252`) drives 353 fF at slow against its 300 fF limit. The
-  ECO's electrical step keeps delay cells barred and did not buffer the net.
+Open:
 - MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
-  apart, after three different attempts (doc/mbist.rst). Every data word of the march writes
-  such bits alike, and a third data pair does not fit in the spare cycles.
-- The far clock leaf placement of the tree step has the flaw that the review found (row 19).
-  The ECO splits far register groups, which kept every clock pin under 150 ps at typical in
-  route-04, but the tree step itself is not yet changed.
-
-Run route-03 and the ECO trials on it found the faults that the ECO now avoids, and run
-route-04 records the closure run. After route-04, the tree step removes the buffers that the
-builder puts under the TDO inverter and the ECO buffers a delay cell's long wire. Trials on
-copies (run eco-04) show both misses gone (`jtag_tdo` +0.149 ns after the tree, no
-capacitance pin over after the ECO), but no full run of the present flow has been signed off
-yet. The hand-off views are built by `make handoff`, and release
-1.0 has not been cut. The three mutants that survive route-04's draw are listed with their reasons in the
-verification notes.
+  apart, after three different attempts (MBIST coverage notes). Every data word of the march writes
+  such bits alike, and a third data pair does not fit in the spare cycles. The row
+  `mbist_word` in `signoff/pending` is the project's own and is not judged by sign-off.
+- The far clock leaf placement of the tree step keeps the flaw that the review found (row
+  19). The ECO splits far register groups, which kept every clock pin under 150 ps at
+  typical, but the tree step itself is not changed.
+- In shift mode at the slow corner, a Gray synchroniser flop of the mailbox that is a port
+  register in that mode (`u_mailbox.u_host_to_core.u_wr_gray_sync.stage[4]`) is clocked 1.497 ns before the mean
+  clk_sys arrival, 3 ps inside sign-off's 1.5 ns window for port registers. It passes, but any
+  change to the clock tree can break it.
+- The three mutants that survive the release run's draw are listed with their reasons in the
+  verification notes.
 
 ## Building and testing
 
@@ -94,7 +91,8 @@ make handoff     # every hand-off view from the final database, then the view ch
                  # sign-off's reports of it (after make signoff)
 ```
 
-`.ci/run` installs what is missing and runs `make ci`.
+`.ci/run` installs what is missing and runs `make ci`. On a fresh clone of ef4f776, with an
+empty home folder, it passed in 6.5 minutes.
 
 ## Documents
 
