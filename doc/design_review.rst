@@ -165,8 +165,9 @@ check. Bench runs are runs of the top-level testbench with the named ``+test=`` 
        gains 160 flops rather than 192. All of them are behind two gate levels, 97.2% of the
        4,471 flops are behind a gate, and the seven clk_sys chains hold 603 or 604 flops.
      - low
-     - None needed for function. At the flow's global route stage the worst setup path is no
-       longer a comparator path. If ``txn_addr`` is to stay a register of its own, as the change
+     - None needed for function. At the global route stage of that commit the worst setup path
+       was not a comparator path. In release 1.0 it is one again (``g_addr_cmp[4]``,
+       +0.049 ns at slow), and it is met. If ``txn_addr`` is to stay a register of its own, as the change
        intends, it must be added to ``synth_kept_registers``.
      - bench run test=halt: every comparator, also in range mode, halts 4 cycles after the
        completion cycle with 0 to 3 wait states. Sign-off of release 1.0: equivalence of the
@@ -218,8 +219,7 @@ check. Bench runs are runs of the top-level testbench with the named ``+test=`` 
        repeaters. In ``u_core_to_host.u_wr_gray_sync`` stage[6] is clocked 0.12 ns after
        stage[9] at fast, leaving 0.10 ns of hold slack, on the kind of path that failed hold in
        run eco-02. Port registers are balanced after the move and stay within 0.25 ns of the mean
-       at slow, inside sign-off's window but not the 0.125 ns of the specification, as in
-       route-02.
+       at slow, inside sign-off's window of 0.5 ns on clk_sys, as in route-02.
      - medium
      - Flow change, not made yet: a leaf whose registers spread wider than the cluster diameter
        is split by position into one buffer per group, as ``split_clock_fanout`` splits a

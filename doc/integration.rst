@@ -135,8 +135,9 @@ each the worst of func, shift and mbist.
      - 24.365 ns
      - 0.050 ns
 
-The TMS and TDI hold figure is our own session's, because sign-off lists only the worst path
-at each endpoint, and no TAP flop's worst hold path starts at these pins. The JTAG ports are
+The TMS and TDI hold figure comes from a timing session of our own in func mode at the fast
+corner, read as sign-off reads it, because sign-off lists only the worst path at each endpoint
+and no TAP flop's worst hold path starts at these pins. The flow keeps no report of it. The JTAG ports are
 half-cycle paths both ways, with 1.0 ns inside the block (Saffron-DBG specification, section
 Budgets). ``jtag_tdo_oe`` leaves 0.10 ns of it at the slow corner and ``jtag_tdo`` 0.21 ns.
 ``bus_hburst``, ``bus_hmastlock``, ``bus_hresp``, ``bus_htrans[0]`` and ``bus_hprot[3:2]`` are
@@ -312,7 +313,7 @@ against ``clk_sys`` or ``jtag_tck``, outputs a clock-to-output table over the lo
 pin (to which the model's pin capacitance is added), and the clock pins their shortest and
 longest insertion delay. The model keeps only the latest arrival at an output, while the
 earliest arrival at ``mbox_hrdata``, fed through a read mux by several registers, comes up to
-1.33 ns sooner at the slow corner. The ``_min`` companion therefore takes each clock-to-output
+1.31 ns sooner at the slow corner. The ``_min`` companion therefore takes each clock-to-output
 table less that spread, and the chip reads both for a corner::
 
     read_liberty -corner slow -max saffron_dbg_slow.lib
@@ -392,7 +393,7 @@ with the pin of ``halt`` moved to the north edge of the abstract with::
 
 and with the slow file of func copied over the typical one with::
 
-    /var/cache/lead/views_bad/saffron_dbg_func_typ.sdc: tck budgets count from push_word[9]$_DFF_PN0_/CLK, +15.3 ps from sign-off's u_tap.ir_shift_q[2]$_DFF_PN0_/CLK at typ_1p20V_25C
+    build/h_views_bad/saffron_dbg_func_typ.sdc: tck budgets count from push_word[9]$_DFF_PN0_/CLK, +15.3 ps from sign-off's u_tap.ir_shift_q[2]$_DFF_PN0_/CLK at typ_1p20V_25C
 
 The first two copies were made from route-02's views, the third from release 1.0's. The same
 error, three times, failed ``make handoff`` in run release-1.0's first attempt, when each mode

@@ -47,22 +47,22 @@ the ungated flops by unit. It fails when:
 The mailbox, the TAP and the reset synchronisers have no root gate in the table and are not
 judged for one.
 
-On the synthesized netlist (``build/flow/synth.v``):
+On the final netlist of release 1.0 (run release-1.0):
 
 ===============================  =========
 figure                           value
 ===============================  =========
-flops                            4,310
-behind a gate                    4,189 (97.2%)
-behind two gate levels           3,017
-behind no gate                   121
+flops                            4,471
+behind a gate                    4,348 (97.2%)
+behind two gate levels           3,177
+behind no gate                   123
 ungated in ``u_mailbox``         88
-ungated in ``u_tap``             20
+ungated in ``u_tap``             22
 ===============================  =========
 
 Every unit of the table has its root gate. The twelve SRAM clock pins sit behind two levels.
 
-Seen to fail on two scratch copies of that netlist. With the trigger's branch fed from
+Seen to fail on two scratch copies of an earlier synthesized netlist (4,310 flops). With the trigger's branch fed from
 ``clk_sys`` instead of its root gate, it reported ``u_trigger has 0 root gates, needs 1``.
 With every encoder flop clocked straight from ``clk_sys``, it reported 83.2% of flops behind
 a gate and ``u_encoder has 2 root gates, needs 3``.
@@ -88,8 +88,8 @@ The judged outputs are the ones that something outside acts on at any time:
 
 The clk_sys outputs are sampled on the falling edge of clk_sys and the TDO pair on the rising
 edge of TCK. ``scan_out`` is not judged, since it is read only in shift after a chain flush.
-Any unknown sample fails the run. On ``build/flow/synth.v`` every output was known in all of
-its 3,013 (clk_sys) and 500 (TCK) samples.
+Any unknown sample fails the run. On the final netlist of release 1.0 every output was known
+in all of its 3,013 (clk_sys) and 500 (TCK) samples.
 
 Seen to fail on a scratch copy with the reset pin of the ``halt`` flop tied high: ``halt`` was
 unknown in 3,013 of 3,013 samples, because the cross-trigger root gate stays closed and the
@@ -139,12 +139,23 @@ one flop's ``SCE`` on a functional net              scan enable not from ``scan_
 ==================================================  ==============================================
 
 We also wrote netlists from two trial databases of the back end, one after stitching and one
-after clock tree synthesis, both of a stand-in netlist with 5,957 flops. The 8
+after clock tree synthesis, both of an early netlist with 5,957 flops. The 8
 chains held 838 to 839 flops on clk_sys and 90 on TCK (two falling-edge flops at its head, so
 89 shift cycles). Every flop was on a chain, and every chain shifted its pattern without a
 mismatch. With ``--q-delay 0`` the netlist after clock tree synthesis failed chains 0 to 6
 from their first compared cycle, which is the loss that the output delay of the models
 prevents.
+
+On the final netlist of release 1.0 every flop is on a chain, and every chain shifted its
+pattern without a mismatch:
+
+=====================  ======  ===============  ============
+chains                 flops   clock            shift cycles
+=====================  ======  ===============  ============
+0 to 3                 603     ``clk_sys``      603
+4 to 6                 604     ``clk_sys``      604
+7                      247     ``jtag_tck``     246
+=====================  ======  ===============  ============
 
 Workload power
 --------------
@@ -186,7 +197,7 @@ propagated clocks, because clock nets get no wire estimate while their clocks ar
 Verilog without a SPEF, OpenSTA counts pin loads only. Every figure without a SPEF is an
 estimate, and the output says so. Standard-cell power is OpenSTA's total less the twelve SRAM
 instances. The report lists the pins without activity and checks that every bank input has
-activity from the VCD. On route-02 the only pins without activity were the 118 antenna
+activity from the VCD. On release 1.0 the only pins without activity were the 192 antenna
 diodes, which the simulation leaves out.
 
 SRAM power

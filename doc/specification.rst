@@ -611,8 +611,9 @@ The clock tree is built without latency balancing between its gated and free bra
 Balancing would pad the shallow branches with buffer chains, and most of those run in every
 workload, so gated registers are clocked later than free-running ones and timing repair
 allows for the difference. The port registers get delay cells on branches of their own, which
-bring them near the mean arrival. Sign-off holds them to 0.5 ns of it for ``clk_sys`` and
-1.5 ns for ``jtag_tck``.
+bring them near the mean arrival. Sign-off holds them to 3% of the clock's period or 500 ps of
+it, whichever is larger: 0.5 ns for ``clk_sys`` in func and mbist, and 1.5 ns for ``jtag_tck``
+and for ``clk_sys`` at the 50 ns of shift.
 
 Clocks, resets and modes
 ------------------------
@@ -662,8 +663,8 @@ The hand-off sheet estimates about 31,000 cells, with 8 address comparators and 
 accepted after trial synthesis. The first synthesis at 8 comparators gave 18,676 cells in the
 flat netlist (21,229 counted per unit, the configuration registers and the packer being the
 largest units). Each further pair of comparators adds about 500 cells, so ``N_ADDR_CMP`` is
-set to 12, the value nearest the estimate, and the planned size is corrected to the measured
-one. At 12 comparators the flat netlist has 20,077 cells and 352,075 um2 of standard cells
+set to 12, the value nearest the estimate, and the planned size is corrected to 27,000 cells,
+of which sign-off allows 1.5 times. At 12 comparators the flat netlist has 20,077 cells and 352,075 um2 of standard cells
 (23,139 counted per unit, before scan flops, buffers and the clock tree). The per-unit counts
 are recorded in the run records.
 
@@ -672,7 +673,7 @@ standard cells. A later RTL change needs a reason from a report, a review findin
 test, and is listed in the run records with that reason. Two such changes followed, the
 comparator address copies and the MBIST solid words (rows 16 and 17 of the review table), and
 the flat netlist of release 1.0 has 20,224 cells, of which sign-off counts 20,222 with buffers
-and ties aside.
+and ties aside, against the 27,000 planned.
 
 Floorplan
 ---------
@@ -706,7 +707,7 @@ results.
   bits), 42% of its Metal2 and Metal4 tracks. The TAP sits at its north end beside the JTAG
   pins, and the mailbox, decoder and MBIST controller at its south mouth.
 * Each row channel holds its banks' ``A_DOUT`` registers, placed under the bank pins.
-* South of the band, 517 um high, lie capture along the bus pins, the comparators around it,
+* South of the band, about 514 um high, lie capture along the bus pins, the comparators around it,
   trigger and matrix beside ``halt``, and the encoder and packer between capture and the
   channel. The freeze flops sit at the east end.
 * Pins: bus, mailbox, ``halt``, ``clk_sys`` and ``rst_sys_n`` on the south edge, the freezes on

@@ -152,7 +152,7 @@ macros) with its utilization, or the routed cell area.
    * - `release-1.0 <release-1.0.rst>`_
      - both closure fixes through the whole flow from a clean checkout, ECO, final views,
        full sign-off (SIGNOFF PASS); release 1.0 at commit ef4f776
-     - +0.049 (func, slow, extracted)
+     - +0.049 / +0.101 (``jtag_tdo_oe`` output), func, slow, extracted
      - 0
      - +0.030 (fast)
      - 0

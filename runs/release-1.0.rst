@@ -20,7 +20,7 @@ view check.
 ==============================  ===========================================================
 stage                           result
 ==============================  ===========================================================
-synthesis                       20,236 cells
+synthesis                       20,224 cells and 12 SRAMs
 floorplan                       fixed die, 56.2% utilization
 placement                       -0.22 ns at slow (estimate), 757 bank input drivers
 clock tree                      3 buffers removed under the TDO inverter, 147 leaf buffers
@@ -82,8 +82,8 @@ Release run
 -----------
 
 A clean checkout of ef4f776 and ``make signoff SIGNOFF_RECORD=--record`` rebuilt every stage
-from an empty build folder (00:00 to 00:38 by the machine's clock, about 85 minutes in all at
-eight threads), then ran the sign-off command and the own scripts::
+from an empty build folder, then ran the sign-off command and the own scripts. The whole make
+took 84 minutes at eight threads (23:14 to 00:37 by the machine's clock)::
 
     PASS  electrical   28 of 28 items passed, 128 s
     PASS  slack        60 of 60 items passed, 129 s
@@ -107,8 +107,12 @@ checks all passed, and make ended with status 0. ``signoff run signoff/saffron_d
     SIGNOFF PASS saffron_dbg: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check has nothing to compare in a checkout outside the project's working tree, and
-reads N/A in both runs. ``signoff lock`` in the working tree, at the same limits file, printed
-``LOCK PASS``. The row ``mbist_word`` of ``signoff/pending`` is the project's own and is not
+reads N/A in both runs. ``signoff lock`` in the working tree, at the same limits file,
+printed::
+
+    pass files: 0 of 1 locked files are missing or changed
+    LOCK PASS
+ The row ``mbist_word`` of ``signoff/pending`` is the project's own and is not
 judged by sign-off, so the release bars pass with it listed.
 
 The two attempts are the same run twice. The final netlists are identical, the SPEF files
@@ -133,3 +137,18 @@ Clock-pin slew rose from 88.9 to 106.9 ps, at the clock pin of ``u_buffer.wrappe
 port register window in shift is nearly used up by a Gray synchroniser flop of the mailbox
 (``u_mailbox.u_host_to_core.u_wr_gray_sync.stage[4]``), clocked 1.497 ns before the mean
 clk_sys arrival at slow. Both pass, and neither was looked into further in this run.
+
+Not checked
+-----------
+
+Sign-off's own notes on the release run name what its passing checks leave out:
+
+* DRC did not check density, and treats the SRAM as a black box, as LVS does.
+* Equivalence compares only with ``scan_en`` and ``test_mode`` at 0, and not ``scan_out``.
+* Crossings did not search shift mode, and judge structure only (Gray coding, pulse widths
+  and data stability are left to the bench). The ``rst_sys_n`` entry is listed with a reason
+  and not verified.
+* Power comes from a bench run without cell delays, so glitch power is left out. IR drop is
+  static, with ideal supplies at the five feed points of each rail.
+* Two listed registers are not held to the mean clock arrival, and ``jtag_trst_n`` and
+  ``rst_sys_n`` are timed by ``set_max_delay`` alone.

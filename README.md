@@ -33,7 +33,7 @@ another source.
 | static IR drop at the peak workload (MBIST) | 1.6% | 0.32% (3.79 mV, VSS) at 45.9 mW | release-1.0 |
 | slew, capacitance, fanout | the kit's and the SDC's limits | met; worst capacitance 269 fF against 300 fF | release-1.0 |
 | clock-pin slew at typical | 150 ps | 106.9 ps (own check: clk_sys 0.107 ns, tck 0.054 ns in every mode) | release-1.0 |
-| port registers about the mean clock arrival | 3% of the period or 500 ps | met; 0.224 ns at slow in func, 1.497 ns against 1.5 ns in shift (below) | release-1.0 |
+| port registers about the mean clock arrival | 3% of the period or 500 ps, whichever is larger | met; 0.224 ns at slow in func, 1.497 ns against 1.5 ns in shift (below) | release-1.0 |
 | antenna | none | none | release-1.0 |
 | DRC and LVS | clean | 0 violations, LVS clean | release-1.0 |
 | size | 27,000 cells, 1.5 times allowed | 20,222 cells (29,717 placed with fill, taps and repair) | release-1.0 |
@@ -42,7 +42,7 @@ another source.
 | throughput at peak | 1 transaction and 1 word a cycle | 1.0 and 1.0 | bench run test=workload, release-1.0 |
 | no SRAM enabled in idle or watch-only, one segment at most while tracing | checked by simulation | passes in all 11 runs on RTL and netlists (12,415 cycles checked in test=mbist, 48,760 in test=jtag) | bench, release-1.0 |
 | MBIST run length | under 12,000 cycles | 11,268 cycles, also on the routed netlist | bench run test=mbist and own power script, release-1.0 |
-| MBIST fault classes | all detected | 164 of 180 cases; 16 cases of coupling within a word are a listed miss (below) | tests/mbist, commit 4fabfe1 |
+| MBIST fault classes | all detected | 164 of 180 cases; 16 cases of coupling within a word are a listed miss (below) | tests/mbist, CI run of ef4f776 |
 | flops behind clock gates | 90% at least | 97.2% (4,348 of 4,471 flops) | own clock gating script, release-1.0 |
 | idle and watch-only power | 15% and 40% of full load | 8.6% and 37.1% of standard-cell full load (24.8 mW); 4.8% and 20.5% of 45.0 mW with the SRAM estimate (20.1 mW, from the macro's typical model) | own power script, release-1.0 |
 | bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | 11 of 11 runs; 98.4% lines and 97.0% branches; 28 of 30 and 19 of 20 | sign-off, release-1.0 |
