@@ -187,11 +187,10 @@ of 20 in control logic. The full sign-off run of route-02, on the frozen RTL bef
 address copies and the solid words, had caught 27 of 30 and 18 of 20.
 
 Each of route-02's five survivors was also planted by hand in a scratch copy of the frozen RTL,
-one mutation per copy, and
-the eleven runs were repeated on it, once from an all-zero start and once from an all-ones start.
-The all-ones build leaves out the RTL's assertions, because from that start the MBIST guard
-assertion fires at the first edge, before the reset has acted.
-Every change of ``mbox_hrdata``, ``halt``, ``dma_freeze``, ``timer_freeze``, ``jtag_tdo`` and
+one mutation per copy, and the eleven runs were repeated on it, once from an all-zero start and
+once from an all-ones start. The all-ones build leaves out the RTL's assertions, because from
+that start the MBIST guard assertion fires at the first edge, before the reset has acted. Every
+change of ``mbox_hrdata``, ``halt``, ``dma_freeze``, ``timer_freeze``, ``jtag_tdo`` and
 ``jtag_tdo_oe`` was recorded and compared with the unmutated RTL.
 
 .. list-table::
