@@ -41,7 +41,7 @@ another source.
 | match to halt | 5 cycles at most | 4 cycles | bench run test=halt, release-1.0 |
 | throughput at peak | 1 transaction and 1 word a cycle | 1.0 and 1.0 | bench run test=workload, release-1.0 |
 | no SRAM enabled in idle or watch-only, one segment at most while tracing | checked by simulation | passes in all 11 runs on RTL and netlists (12,415 cycles checked in test=mbist, 48,760 in test=jtag) | bench, release-1.0 |
-| MBIST run length | under 12,000 cycles | 11,268 cycles, also on the routed netlist | bench run test=mbist and own power script, release-1.0 |
+| MBIST run length | under 12,000 cycles | 11,268 cycles; on the routed netlist with the SRAM models the run passes in 11,268 cycles with no fail flag | bench run test=mbist and own power script, release-1.0 |
 | MBIST fault classes | all detected | 164 of 180 cases; 16 cases of coupling within a word are a listed miss (below) | tests/mbist, CI run of ef4f776 |
 | flops behind clock gates | 90% at least | 97.2% (4,348 of 4,471 flops) | own clock gating script, release-1.0 |
 | idle and watch-only power | 15% and 40% of full load | 8.6% and 37.1% of standard-cell full load (24.8 mW); 4.8% and 20.5% of 45.0 mW with the SRAM estimate (20.1 mW, from the macro's typical model) | own power script, release-1.0 |
