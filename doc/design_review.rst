@@ -268,9 +268,10 @@ named ``+test=`` value.
        ``A_DOUT`` gates.
      - bench runs test=trace and test=workload (every trace case starts and is decoded against
        the model) and test=mbist (``START_DROPPED`` set by a trace start during MBIST, and MBIST
-       done read back), in the sign-off bench check of tree-01. No bench case sets
-       ``STATUS.FLAG`` through matrix output 7 with no packet in flight, so that case is not
-       covered
+       done read back), in the sign-off bench check of tree-01; bench run test=halt
+       (``STATUS.FLAG`` set through matrix output 7 by a fetch with no packet in flight, read
+       back and cleared, twice), which fails on a copy of the RTL whose sticky status gate
+       does not open for that set
    * - 22
      - Equal gate counts do not give equal gate delays. ``sg13g2_slgcp_1`` takes 0.23 ns into
        13 fF and 0.74 ns into 0.13 pF at slow, so two branches with two gates each can differ

@@ -28,7 +28,10 @@ run                          what it checks
                              and a start racing a readout
 ``test=halt``                every comparator, each with ``RANGE`` set and fetches at and
                              around both bounds, the halt latency with 0 to 3 wait states,
-                             sequences, counters, and debug disabled and enabled mid-stream
+                             sequences, counters, debug disabled and enabled mid-stream, the
+                             event masks cleared in the cycle after an event, and
+                             ``STATUS.FLAG`` set through matrix output 7 with no packet in
+                             flight
 ``test=resets``              each reset alone in mid-traffic, both at their minimum length,
                              and each reset in every cycle of a crossing
 ``test=random +seed=1`` and  random model cases
@@ -108,6 +111,10 @@ checked (cycle 353, "SRAM enabled in idle: banks 020 enabled"). Neither change i
 Since route-04, sign-off's bench, coverage and mutant runs and the power script's runs all
 simulate the banks with this model.
 
+The two cases added to ``test=halt`` after release 1.2 (see Mutants) lengthen that run to
+58,146 checked cycles on the RTL, none with a bank enabled. The longer run has not been
+simulated on the netlists yet, so the table keeps the figure of release 1.2.
+
 Mutants
 -------
 
@@ -134,6 +141,14 @@ In run trunk-09 and in both runs of its release run (release-1.2b), on the same 
 mutants 1, 6, 25 and 28 survive over all modules and 104 in control logic: 26 of 30 and 19 of
 20 are caught. The bench is locked for release 1.2, and no test was added for any of them.
 
+After release 1.2, ``test=halt`` gained a case for mutant 1, described below the table. We
+ran sign-off's mutant check twice on that bench and the unchanged RTL. In both runs mutant 1 is
+caught by ``test=halt``, mutants 6 and 28 survive over all modules and 104 in control logic,
+and mutant 12 is set aside by sign-off's rule without proof and redrawn. Mutant 25 was set
+aside in the same way in the first run and survived in the second, where that analysis did not
+finish. The first run caught 28 of 30 and the second 27 of 30, with 19 of 20 in control logic
+in both.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 9 25 60
@@ -145,15 +160,14 @@ mutants 1, 6, 25 and 28 survive over all modules and 104 in control logic: 26 of
    * - 1
      - all
      - The hold term of the trigger root gate's enable is inverted (``active | !active_q``).
-     - While the trigger is armed nothing changes. In the cycle after it is disarmed (debug
-       disabled or every ``EVT`` mask cleared) the gate stays closed instead of open, so the
-       event flops keep their last value one cycle longer, and from the next cycle on the gate
-       opens in every cycle and they load zero. With debug disabled the matrix clears its
-       outputs, so nothing reaches a port. With the masks cleared while debug stays enabled, an
-       event that fired in the last armed cycle stays at the counters, the sequencer and the
-       matrix for one more cycle. No bench case clears the masks in the cycle after an event, so this
-       is a gap in the bench, not a change that the specification leaves free. The bench is
-       locked in this release and no case was added.
+     - Caught by ``test=halt`` since the case described below was added. While the trigger is
+       armed nothing changes. When every ``EVT`` mask is cleared with debug enabled, the gate
+       closes at once instead of one cycle later, and ``active_q``, which is clocked behind the
+       same gate, keeps it closed. An event that fired in the last armed cycle then stays at the
+       matrix inputs until a ``SEQ`` or counter write, a sequencer reset or a counter clear
+       opens the gate. Release 1.2's bench had no case that cleared the masks in the cycle after
+       an event, which was a gap in the bench and not a change that the specification leaves
+       free.
    * - 6 (5 in 1.1)
      - all
      - The clock into the gate of bank 5 (segment 1, column 1) is inverted, so the bank is
@@ -197,10 +211,27 @@ mutants 1, 6, 25 and 28 survive over all modules and 104 in control logic: 26 of
        is open anyway. The extra edges reload the value already held, so readout data and MBIST
        compares are unchanged and only power rises.
 
-No check was added to the bench for these. A check on the length of FLUSH, or on the phase of
-a bank clock, would test the RTL rather than the specification. Mutant 1 needs a bench case
-that clears the event masks in the cycle after an event, which the locked bench of release 1.2
-cannot take.
+No check was added to the bench for the other mutants in the table. A check on the length of
+FLUSH, or on the phase of a bank clock, would test the RTL rather than the specification.
+
+The case for mutant 1 is part of ``test=halt``. Comparator 0 has a mask of zero and matches
+every transaction, and event 0 is routed to ``dma_freeze``, ``timer_freeze`` and
+``STATUS.FLAG``, with counter 0 and the sequencer (S0 to S1) on event 0. The CPU writes the
+packet that clears ``EVT[0]`` in an unbroken stream of transactions and keeps reading
+``MBOX_STATUS`` until the response is in the inbox. Event 0 therefore fires in the cycle before
+the write, at whichever edge the decoder executes it. After the response, the specification
+allows no event, and the case checks that:
+
+* ``CNT_VALUE[0]`` and the sequencer state (S1) hold across 16 more fetches
+* a ``CLEAR`` of both freezes and ``FLAG`` leaves them low at the ports and in ``STATUS``
+* a halt route from event 0, armed afterwards, does not raise ``halt``
+
+A copy of the RTL with the mutation fails ``test=halt`` at the second check, and the ``STATUS``
+and ``halt`` checks fail after it::
+
+  ERROR 379219.8 ns cycle 45503: freezes after CLEAR with EVT[0] cleared: {timer,dma} = 11
+
+The same run passes on the RTL, and the other ten runs pass on both.
 
 One more mutant, comparator 10's range compare inverted, survived one sign-off run and was
 caught in another, so the bench had caught it only by chance. ``test=halt`` now sets

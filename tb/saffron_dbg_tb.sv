@@ -1864,6 +1864,116 @@ module saffron_dbg_tb;
     window_reg_write(R_EVT + 0, 32'h0);
   endtask
 
+  // Comparator 0 matches every transaction, so event 0 fires in every cycle of the stream
+  // that carries the write of EVT[0], whichever edge the decoder executes it at. The checks
+  // after the write go through the host, because a false halt would stall the CPU bus.
+  task automatic check_masks_cleared_after_event();
+    logic [31:0] request, response, value, count_first, count_second;
+    int first, next, reads;
+    bit executed;
+    restart_unit();
+    host_wait_ready();
+    window_reg_write(R_ACMP + 0, 32'h0);
+    window_reg_write(R_ACMP + 1, 32'h0);
+    window_reg_write(R_ACMP + 2, 32'h1D);
+    window_reg_write(R_ROUTE + 1, 32'h01);
+    window_reg_write(R_ROUTE + 2, 32'h01);
+    window_reg_write(R_ROUTE + 7, 32'h01);
+    window_reg_write(R_CNT_CTRL + 0, 32'h10);
+    window_reg_write(R_SEQ + 0, 32'h0010);
+    window_reg_write(R_SEQ + 1, 32'h0707);
+    window_reg_write(R_CTRL, 32'h1);
+    window_reg_write(R_EVT + 0, 32'h1);
+
+    // EVT[0] cleared inside an unbroken stream of matching transactions
+    request = packet_header(OP_REG_WRITE, 1, next_tag++, {8'h0, R_EVT});
+    for (int i = 0; i < 4; i++) void'(cpu_push(make_fetch(32'h0000_9000 + 32'(4 * i))));
+    void'(cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1, request)));
+    void'(cpu_push(make_transfer(WINDOW_BASE, 1, 32'h0)));
+    first = cpu_push(make_transfer(WINDOW_BASE + 32'h8, 0, 32'h0));
+    for (int i = 0; i < 5; i++) void'(cpu_push(make_transfer(WINDOW_BASE + 32'h8, 0, 32'h0)));
+    next = first;
+    reads = 6;
+    executed = 0;
+    while (!executed && reads < 200) begin
+      cpu_wait(next);
+      executed = completion_data[next][2:0] != 3'd0;
+      if (!executed) begin
+        void'(cpu_push(make_transfer(WINDOW_BASE + 32'h8, 0, 32'h0)));
+        reads++;
+        next++;
+      end
+    end
+    cpu_drain();
+    if (!executed) fail("EVT[0] write not executed within 200 MBOX_STATUS reads");
+    window_take(response);
+    check_response("EVT[0] cleared after an event", request, response, ST_OK, 0);
+
+    // counter and sequencer hold
+    host_reg_read(R_CNT_VALUE + 0, count_first);
+    for (int i = 0; i < 16; i++) void'(cpu_push(make_fetch(32'h0000_9100 + 32'(4 * i))));
+    cpu_drain();
+    cpu_idle(8);
+    host_reg_read(R_CNT_VALUE + 0, count_second);
+    if (count_first == 0) fail("no event counted before EVT[0] was cleared");
+    if (count_second !== count_first) begin
+      fail($sformatf("CNT_VALUE[0] moved after EVT[0] was cleared: %0d then %0d", count_first, count_second));
+    end
+    host_reg_read(R_STATUS, value);
+    if (value[6:5] !== 2'd1) fail($sformatf("sequencer in S%0d after EVT[0] was cleared, expected S1", value[6:5]));
+    if (value[9:7] !== 3'b110 || !value[20]) begin
+      fail($sformatf("STATUS %08h before the clear: dma_freeze, timer_freeze and FLAG expected set", value));
+    end
+
+    // sticky outputs and FLAG clear with no event left
+    host_reg_write(R_CLEAR, 32'h0010_0300);
+    cpu_idle(8);
+    if ({timer_freeze, dma_freeze} !== 2'b00) begin
+      fail($sformatf("freezes after CLEAR with EVT[0] cleared: {timer,dma} = %02b", {timer_freeze, dma_freeze}));
+    end
+    host_reg_read(R_STATUS, value);
+    if (value[9:7] !== 3'b000 || value[20]) begin
+      fail($sformatf("STATUS %08h after CLEAR: freezes and FLAG expected clear", value));
+    end
+
+    // a halt route armed afterwards must not fire
+    host_reg_write(R_ROUTE + 0, 32'h01);
+    cpu_idle(8);
+    if (halt !== 1'b0) fail("halt from event 0 after EVT[0] was cleared");
+    host_reg_write(R_ROUTE + 0, 32'h0);
+    host_reg_write(R_CLEAR, 32'h380);
+    cpu_idle(4);
+    if ({timer_freeze, dma_freeze, halt} !== 3'b000) fail("outputs did not clear at the end of the case");
+    halt_rise_cycle = -1;
+  endtask
+
+  // FLAG from a fetch with no packet in flight
+  task automatic check_flag_without_packet();
+    logic [31:0] value;
+    int seq;
+    restart_unit();
+    host_wait_ready();
+    window_reg_write(R_ACMP + 0, 32'h0000_5000);
+    window_reg_write(R_ACMP + 2, 32'h05);
+    window_reg_write(R_EVT + 0, 32'h1);
+    window_reg_write(R_ROUTE + 7, 32'h01);
+    window_reg_write(R_CTRL, 32'h1);
+    expect_register(1, R_STATUS, 32'h0, 32'h0010_0000);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      cpu_idle(16);
+      seq = cpu_push(make_fetch(32'h0000_5000));
+      cpu_wait(seq);
+      cpu_idle(12);
+      host_reg_read(R_STATUS, value);
+      if (!value[20]) fail($sformatf("FLAG not set by matrix output 7 with no packet in flight (pass %0d, STATUS %08h)", pass, value));
+      if (value[9:7] !== 3'b000) fail($sformatf("outputs set with only ROUTE[7] armed: STATUS %08h", value));
+      expect_register(1, R_STATUS, 32'h0010_0000, 32'h0010_0000);
+      host_reg_write(R_CLEAR, 32'h0010_0000);
+      expect_register(1, R_STATUS, 32'h0, 32'h0010_0000);
+    end
+  endtask
+
   task automatic test_halt();
     int seq, first, count;
     logic [31:0] value, count_first, count_second;
@@ -2005,6 +2115,9 @@ module saffron_dbg_tb;
     cpu_idle(8);
     check_latency("fetch after enable during wait states", seq);
     release_halt();
+
+    check_masks_cleared_after_event();
+    check_flag_without_packet();
   endtask
 
   // RESET TESTS
