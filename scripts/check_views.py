@@ -346,8 +346,25 @@ def read_pin_sides(path):
     return sides
 
 
+def read_config(path):
+    # Included files add up, as the sign-off command reads them: tables merge and arrays extend.
+    settings = tomllib.loads(Path(path).read_text())
+    included = settings.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        settings = merge(settings, read_config(name))
+    return settings
+
+
+def merge(first, second):
+    if isinstance(first, dict) and isinstance(second, dict):
+        return {**first, **{key: merge(first[key], value) if key in first else value for key, value in second.items()}}
+    if isinstance(first, list) and isinstance(second, list):
+        return first + second
+    return first
+
+
 def read_supply_taps(path):
-    settings = tomllib.loads(path.read_text())
+    settings = read_config(path)
     try:
         sources = settings["power"]["sources"]
         return {net: [(layer, float(x), float(y)) for layer, x, y in sources[net]] for net in ("VDD", "VSS")}

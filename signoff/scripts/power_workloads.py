@@ -72,8 +72,27 @@ bench = design.get("bench") or {}
 bench_files = bench.get("files") or ["tb/saffron_dbg_tb.sv"]
 bench_top = bench.get("top") or "saffron_dbg_tb"
 sdc_files = arguments.sdc if arguments.sdc is not None else design["flow"]["sdc"]
+
+
+# Included files add up, as the sign-off command reads them: tables merge and arrays extend.
+def read_config(path):
+    settings = tomllib.loads(Path(path).read_text())
+    included = settings.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        settings = merge(settings, read_config(name))
+    return settings
+
+
+def merge(first, second):
+    if isinstance(first, dict) and isinstance(second, dict):
+        return {**first, **{key: merge(first[key], value) if key in first else value for key, value in second.items()}}
+    if isinstance(first, list) and isinstance(second, list):
+        return first + second
+    return first
+
+
 try:
-    config = tomllib.loads(Path(arguments.config).read_text())
+    config = read_config(arguments.config)
 except (OSError, tomllib.TOMLDecodeError) as error:
     finish([f"{arguments.config} cannot be read: {error}"])
 
