@@ -24,6 +24,8 @@ TAP_TOLERANCE_UM = 0.01
 EDGE_TOLERANCE_UM = 0.005
 SPARE_PREFIX = "spare_"
 REVISION_NAME = r"u_tap\.u_revision_\d+\.u_tie_(?:high|low)"   # IDCODE version bits, listed with the spares
+IN_USE_MARK = ", in use"             # end of the role of a spare that a metal ECO connected
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "signoff" / "scripts"))
 CELL_LEF = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "lef" / "sg13g2_stdcell.lef"
 
 LEF_STATEMENTS = {
@@ -623,7 +625,8 @@ def check_model(path, corner, side, top, ports, flat, loads, errors):
 # SPARE MAP
 # The views step lists every spare cell of the final database with the cell and a point of
 # it in um. Each row must be a spare of the netlist, lie inside the die and on that cell as
-# the DEF places it.
+# the DEF places it. After a metal ECO the role of each spare that it connected ends in
+# ", in use", and no other.
 def netlist_spares(path):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", path.read_text(), flags=re.S)
     spares = {}
@@ -692,6 +695,7 @@ def check_spare_map(path, backend, errors):
             or not header[3].startswith("y") or header[4:] not in ([], ["role"]):
         raise ViewError(f"the first line '{lines[0]}' is no header of name, cell, x, y and an optional role")
     rows = {}
+    roles = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         try:
@@ -703,6 +707,7 @@ def check_spare_map(path, backend, errors):
         if name in rows:
             errors.append(f"{path} line {number}: {name} is listed twice")
         rows[name] = (cell, x, y, number)
+        roles[name] = fields[4] if len(fields) > 4 else ""
     die, placed = def_placement(backend / "final.def", set(rows) | set(spares))
     sizes = cell_sizes(CELL_LEF)
     for name in sorted(set(spares) - set(rows)):
@@ -728,8 +733,27 @@ def check_spare_map(path, backend, errors):
             errors.append(f"{path} line {number}: {name} at ({x:.3f}, {y:.3f}) is off its cell, placed at "
                           f"({where[1]:.3f}, {where[2]:.3f}) in the DEF")
     groups = {re.match(rf"{SPARE_PREFIX}(\d+)_", name).group(1) for name in spares if re.match(rf"{SPARE_PREFIX}\d+_", name)}
+    connected = spares_in_use(backend / "final.v")
+    marked = {name for name, row in roles.items() if row.endswith(IN_USE_MARK)}
+    for name in sorted(connected - marked):
+        errors.append(f"{path}: {name} is in use in the netlist, but its row is not marked '{IN_USE_MARK.strip(', ')}'")
+    for name in sorted(marked - connected):
+        errors.append(f"{path}: {name} is marked in use, but the netlist still has it tied and open")
     print(f"check_views: {path}: {len(lines) - 1} rows for the {len(spares)} spare and revision cells of the netlist, spares in {len(groups)} "
-          f"groups, positions held to the die of {die[2] - die[0]:g} x {die[3] - die[1]:g} um and to the DEF's placement")
+          f"groups, positions held to the die of {die[2] - die[0]:g} x {die[3] - die[1]:g} um and to the DEF's placement; "
+          f"spares in use {len(connected)}" + (f" ({', '.join(sorted(connected))})" if connected else ""))
+
+
+def spares_in_use(netlist_path):
+    try:
+        from netlist import CELL_LIBERTY, NetlistError, read_liberty, read_verilog, spare_cells
+    except ImportError as error:
+        raise ViewError(f"the netlist reader cannot be loaded: {error}")
+    try:
+        cells = read_liberty(CELL_LIBERTY)
+        return spare_cells(read_verilog(netlist_path), cells).connected
+    except NetlistError as error:
+        raise ViewError(f"{netlist_path}: {error}")
 
 
 # SIGN-OFF'S REPORTS

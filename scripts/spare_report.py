@@ -18,6 +18,7 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 parser = argparse.ArgumentParser(description="Spare cells, revision cells and decap of a database.")
 parser.add_argument("database")
 parser.add_argument("--config", default="flow/config.tcl")
+parser.add_argument("--in-use", help="spares that a metal ECO has connected, one name a line; without it every spare must be idle")
 arguments = parser.parse_args()
 
 failures = []
@@ -96,6 +97,8 @@ for inst in block.getInsts():
 spare_logic = Counter()
 spare_ties = 0
 tie_pins = Counter()
+connections = defaultdict(list)     # spare name to what connects it outside its group
+logic_spares = set()
 for number, members in sorted(groups.items()):
     prefix = f"spare_{number}_"
     kinds = set()
@@ -105,27 +108,32 @@ for number, members in sorted(groups.items()):
         check_supplies(inst)
         if master.getName() in TIE_CELLS:
             spare_ties += 1
-            if not inst.isDoNotTouch():
-                fail(f"{name} has no dont_touch")
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if is_output(iterm) and net is not None:
+                    strangers = [load.getInst().getName() for load in net.getITerms() if load.getInst() != inst
+                                 and not load.getInst().getName().startswith(prefix)] + [port.getName() for port in net.getBTerms()]
+                    if strangers:
+                        connections[name].append(f"{name} ties {', '.join(strangers[:3])} outside its group")
             continue
         kind = name[len(prefix):]
         kinds.add(kind)
         spare_logic[master.getName()] += 1
+        logic_spares.add(name)
         if master.getName() != "sg13g2_" + kind:
             fail(f"{name} is a {master.getName()}, replaced or resized")
-        if not master.isSequential() and not inst.isDoNotTouch():
-            fail(f"{name} has no dont_touch")
         for iterm in inst.getITerms():
             net = iterm.getNet()
             pin = iterm.getMTerm().getName()
             if is_output(iterm) and net is not None and loads(net, iterm):
-                fail(f"{name}/{pin} drives {net.getName()}")
+                connections[name].append(f"{name}/{pin} drives {net.getName()}")
             if not is_input(iterm):
                 continue
             driver = None if net is None else net_driver(net)
             if driver is None or driver.getInst().getMaster().getName() not in TIE_CELLS \
                     or not driver.getInst().getName().startswith(prefix):
-                fail(f"{name}/{pin} is on {'no net' if net is None else net.getName()}, not on a tie cell of its group")
+                connections[name].append(f"{name}/{pin} is on {'no net' if net is None else net.getName()}, "
+                                         f"not on a tie cell of its group")
                 continue
             tie_pins[driver.getInst().getName()] += 1
             if master.isSequential() and net.getSigType() == "CLOCK":
@@ -137,15 +145,49 @@ for tie, count in sorted(tie_pins.items()):
     if count > TIE_FANOUT:
         fail(f"{tie} drives {count} spare inputs, over {TIE_FANOUT}")
 
+# SPARES IN USE
+# A spare is in use when an input is off its group's tie net or its output has a load. Without
+# a list every spare must be idle. With the ECO's list, exactly the listed spares are in use.
+# A spare in use is a logic cell from then on and needs no dont_touch.
+listed = set()
+if arguments.in_use:
+    try:
+        with open(arguments.in_use) as stream:
+            listed = {line.strip() for line in stream if line.strip()}
+    except OSError as error:
+        fail(f"the list of spares in use cannot be read: {error}")
+in_use = sorted(name for name in connections if name in listed)
+for name, found in sorted(connections.items()):
+    if name not in listed:
+        for text in found:
+            fail(text)
+        if arguments.in_use:
+            fail(f"{name} is in use but not in {arguments.in_use}")
+spare_names = {inst.getName() for members in groups.values() for inst in members}
+for name in sorted(listed - spare_names):
+    fail(f"{name} is listed in {arguments.in_use} but is no spare cell")
+for name in sorted(listed & spare_names - set(connections)):
+    fail(f"{name} is listed in {arguments.in_use} but is still tied and open")
+for members in groups.values():
+    for inst in members:
+        if inst.getName() not in in_use and not inst.isDoNotTouch() \
+                and (inst.getMaster().getName() in TIE_CELLS or not inst.getMaster().isSequential()):
+            fail(f"{inst.getName()} has no dont_touch")
+
 spare_total = sum(spare_logic.values())
+idle_total = spare_total - len(logic_spares & set(in_use))
 print(f"spare_report: {arguments.database}")
 print(f"  groups: {len(groups)}")
 print(f"  spare logic cells: {spare_total} ({', '.join(f'{name} {count}' for name, count in sorted(spare_logic.items()))})")
 print(f"  spare tie cells: {spare_ties}")
+print(f"  spares in use: {len(in_use)}, idle spare logic cells: {idle_total}")
+for name in in_use:
+    print(f"    {name} ({block.findInst(name).getMaster().getName()})")
 if not groups:
     fail("no spare group")
-fraction = spare_total / len(logic) if logic else 0.0
-print(f"  logic cells without spares, fill, decap and antennas: {len(logic)}; spares are {100 * fraction:.2f}% "
+logic_total = len(logic) + spare_total - idle_total
+fraction = idle_total / logic_total if logic_total else 0.0
+print(f"  logic cells without spares, fill, decap and antennas: {logic_total}; spares are {100 * fraction:.2f}% "
       f"(limit {100 * LIMIT_FRACTION:.0f}%)")
 if fraction < LIMIT_FRACTION:
     fail(f"spare logic cells are {100 * fraction:.2f}% of the logic cells, under {100 * LIMIT_FRACTION:.0f}%")

@@ -4,7 +4,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from netlist import CELL_LIBERTY, SRAM_LIBERTY, NetlistError, drivers, read_liberty, read_verilog, spare_cells, unit_of
+from netlist import (CELL_LIBERTY, SRAM_LIBERTY, NetlistError, drivers, read_liberty, read_spare_list, read_verilog, spare_cells,
+                     unit_of)
 
 LIMIT_FRACTION = 0.90
 
@@ -32,11 +33,13 @@ parser.add_argument("netlist")
 parser.add_argument("--top", default="saffron_dbg")
 parser.add_argument("--liberty", nargs="*", default=[CELL_LIBERTY, SRAM_LIBERTY])
 parser.add_argument("--show", type=int, default=8, help="ungated flops to name in each unit")
+parser.add_argument("--spares-in-use", help="spares that a metal ECO has connected, one name a line; without it every spare must be idle")
 arguments = parser.parse_args()
 
 try:
     cells = read_liberty(*arguments.liberty)
     netlist = read_verilog(arguments.netlist, arguments.top)
+    in_use = read_spare_list(arguments.spares_in_use) if arguments.spares_in_use else None
 except (NetlistError, OSError) as error:
     sys.exit(f"clock_gating: {error}\nFAIL")
 driver = drivers(netlist, cells)
@@ -114,7 +117,7 @@ def trace(bit):
 # FLOPS
 # The flops of the spare groups are clocked by a tie cell and gate nothing, so they are a
 # class of their own and stay out of the gated fraction.
-spares = spare_cells(netlist, cells)
+spares = spare_cells(netlist, cells, in_use)
 spare_flops = {instance.name for instance in spares.flops}
 flops = []
 spare_list = []
@@ -170,6 +173,8 @@ listed = ", ".join(sorted(spare_list)[:arguments.show]) + (f" and {len(spare_lis
                                                            if len(spare_list) > arguments.show else "")
 print(f"  spare flops, left out of the figure: {len(spare_list)} in {len(spares.groups)} spare groups"
       + (f" ({listed})" if spare_list else ""))
+if in_use is not None:
+    print(f"  spares in use, counted as logic: {len(spares.used)}" + (f" ({', '.join(sorted(spares.used))})" if spares.used else ""))
 print(f"  gates with tied enables, counted as buffers: {len(tied_gates)}")
 print("  trunk gates: " + ", ".join(f"{name} above {below_trunk[name]} flops" for name in TRUNK_GATES))
 for name in TRUNK_GATES:

@@ -333,6 +333,8 @@ SPARE_FLOP = "sg13g2_dfrbp_1"
 class Spares:
     def __init__(self):
         self.groups = defaultdict(list)  # group number to its instances
+        self.connected = set()           # names of spares with an input off its tie or a load
+        self.used = set()                # names of listed spares that a metal ECO has connected
         self.problems = []
 
     @property
@@ -341,10 +343,19 @@ class Spares:
 
     @property
     def flops(self):
-        return [instance for instance in self.instances if instance.cell == SPARE_FLOP]
+        # A spare in use is logic like any other, so the flops here are the idle ones.
+        return [instance for instance in self.instances if instance.cell == SPARE_FLOP and instance.name not in self.used]
 
     def names(self):
-        return {instance.name for instance in self.instances}
+        return {instance.name for instance in self.instances if instance.name not in self.used}
+
+
+def read_spare_list(path):
+    # One instance name a line, as the ECO script lists the spares that it connected.
+    try:
+        return {line.strip() for line in Path(path).read_text().splitlines() if line.strip()}
+    except OSError as error:
+        raise NetlistError(f"the list of spares in use cannot be read: {error}")
 
 
 def read_bits(netlist):
@@ -355,8 +366,9 @@ def read_bits(netlist):
     return used
 
 
-def spare_cells(netlist, cells):
+def spare_cells(netlist, cells, in_use=None):
     spares = Spares()
+    faults = defaultdict(list)       # instance name to what connects it outside its group
     driver = drivers(netlist, cells)
     load = loads(netlist)
     used = read_bits(netlist)
@@ -385,23 +397,42 @@ def spare_cells(netlist, cells):
 
         for instance in members:
             cell = cells[instance.cell]
+            outside = faults[instance.name]
             if instance.cell.startswith("sg13g2_tielo"):
                 for bit in instance.pins.get(cell.outputs[0], []):
                     strangers = [other.name for other, _ in load.get(bit, []) if other is not instance
                                  and not other.name.startswith(prefix)]
                     if strangers or bit in used:
-                        spares.problems.append(f"{instance.name} ties {', '.join(strangers[:3]) or bit} outside its group")
+                        outside.append(f"{instance.name} ties {', '.join(strangers[:3]) or bit} outside its group")
                 continue
             for pin in cell.inputs:
                 bits = instance.pins.get(pin, [])
                 kind, source, _ = driver.get(bits[0], ("none", None, None)) if len(bits) == 1 else ("none", None, None)
                 if not (kind == "cell" and source.cell.startswith("sg13g2_tielo") and source.name.startswith(prefix)):
-                    spares.problems.append(f"{instance.name}/{pin} is not tied low by a tie cell of group {group}")
+                    outside.append(f"{instance.name}/{pin} is not tied low by a tie cell of group {group}")
             for pin in cell.outputs:
                 for bit in instance.pins.get(pin, []):
                     readers = [f"{other.name}/{other_pin}" for other, other_pin in load.get(bit, []) if other is not instance]
                     if readers or bit in used:
-                        spares.problems.append(f"{instance.name}/{pin} is not open, it drives {', '.join(readers[:3]) or bit}")
+                        outside.append(f"{instance.name}/{pin} is not open, it drives {', '.join(readers[:3]) or bit}")
+
+    # SPARES IN USE
+    # Without a list every spare must still be tied and open. With one, exactly the listed
+    # spares are connected.
+    listed = set(in_use or ())
+    spares.connected = {name for name, outside in faults.items() if outside}
+    for name, outside in faults.items():
+        if name in listed and outside:
+            spares.used.add(name)
+        elif outside:
+            spares.problems += outside
+            if in_use is not None:
+                spares.problems.append(f"{name} is in use but not in the list of spares in use")
+    names = {instance.name for instance in spares.instances}
+    for name in sorted(listed - names):
+        spares.problems.append(f"{name} is listed as in use but is no spare cell")
+    for name in sorted(listed & names - spares.used):
+        spares.problems.append(f"{name} is listed as in use but is still tied and open")
     return spares
 
 

@@ -9,7 +9,7 @@ from pathlib import Path
 
 from gatelevel import Q_DELAY_NS, finish
 from netlist import (CELL_LIBERTY, KIT_REF, REVISION_BITS, REVISION_PREFIX, SPARE_PREFIX, SRAM_LIBERTY, NetlistError,
-                     read_liberty, read_verilog, revision_cells, spare_cells)
+                     read_liberty, read_spare_list, read_verilog, revision_cells, spare_cells)
 
 SCRIPTS = Path(__file__).resolve().parent
 MACRO = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -58,6 +58,7 @@ parser.add_argument("--signoff-report", default="build/signoff/saffron_dbg/repor
                     help="sign-off's report.json, for its power and static IR drop")
 parser.add_argument("--revision-bits", type=int, default=REVISION_BITS, help="IDCODE version bits from tie cell pairs")
 parser.add_argument("--cells-only", action="store_true", help="count the cells and simulate nothing")
+parser.add_argument("--spares-in-use", help="spares that a metal ECO has connected, one name a line; without it every spare must be idle")
 arguments = parser.parse_args()
 
 folder = Path(arguments.folder).resolve()
@@ -143,7 +144,11 @@ if unknown:
 
 # CELL CLASSES
 # Revision tie cells are logic and are counted within it as well.
-spares = spare_cells(counted, library)
+try:
+    in_use = read_spare_list(arguments.spares_in_use) if arguments.spares_in_use else None
+except NetlistError as error:
+    finish([str(error)])
+spares = spare_cells(counted, library, in_use)
 revision = revision_cells(counted, library, arguments.revision_bits)
 # Their faults are reported at the end, so that the runs still give their figures.
 cell_failures = [f"spare cells: {problem}" for problem in spares.problems]
@@ -175,6 +180,8 @@ print(f"  other physical cells: {' '.join(other_kinds) or 'none'}")
 print(f"  spare cells: {len(spares.instances)} in {len(spares.groups)} groups, {len(spares.flops)} flops; "
       f"revision tie cells: {len(revision.instances)}, version {revision.word(arguments.revision_bits)}; "
       f"decap cells: {len(classes['decap'])}")
+if in_use is not None:
+    print(f"  spares in use, counted as logic: {len(spares.used)}" + (f" ({', '.join(sorted(spares.used))})" if spares.used else ""))
 
 # The power report finds each group by name or cell, and must find the same cells.
 group_counts = {

@@ -5,8 +5,8 @@ import sys
 from pathlib import Path
 
 from gatelevel import compile_bench, finish, run_bench
-from netlist import (CELL_LIBERTY, SRAM_LIBERTY, NetlistError, drivers, loads, read_liberty, read_verilog, spare_cells,
-                     verilog_name)
+from netlist import (CELL_LIBERTY, SRAM_LIBERTY, NetlistError, drivers, loads, read_liberty, read_spare_list, read_verilog,
+                     spare_cells, verilog_name)
 
 BENCH = Path(__file__).resolve().parent / "scan_shift_tb.sv"
 CHAINS = 8
@@ -29,11 +29,13 @@ parser.add_argument("--folder", default="build/own_scripts/scan_shift", help="ru
 parser.add_argument("--trace-only", action="store_true", help="trace the chains and simulate nothing")
 parser.add_argument("--q-delay", type=float, default=0.1, help="ns on every flop and latch output of the models")
 parser.add_argument("--minutes", type=float, default=15)
+parser.add_argument("--spares-in-use", help="spares that a metal ECO has connected, one name a line; without it every spare must be idle")
 arguments = parser.parse_args()
 
 try:
     cells = read_liberty(*arguments.liberty)
     netlist = read_verilog(arguments.netlist, arguments.top)
+    in_use = read_spare_list(arguments.spares_in_use) if arguments.spares_in_use else None
 except (NetlistError, OSError) as error:
     print(f"scan_shift_sim: {error}")
     finish(["the netlist cannot be read"])
@@ -224,7 +226,7 @@ if good != arguments.chains:
 # FLOPS OUTSIDE THE CHAINS
 # Every cell with a flop in its Liberty must be on a chain, scan flop or not. The one
 # exception is the flop of each spare group, which is tied low and left out of the chains.
-spares = spare_cells(netlist, cells)
+spares = spare_cells(netlist, cells, in_use)
 failures += [f"spare cells: {problem}" for problem in spares.problems]
 spare_flops = {instance.name for instance in spares.flops}
 outside = [instance.name for instance in flops if instance.name not in on_chain]

@@ -5,8 +5,8 @@ import sys
 from pathlib import Path
 
 from gatelevel import compile_bench, finish, run_bench
-from netlist import (CELL_LIBERTY, REVISION_BITS, SRAM_LIBERTY, NetlistError, read_liberty, read_verilog, revision_cells,
-                     spare_cells, verilog_name)
+from netlist import (CELL_LIBERTY, REVISION_BITS, SRAM_LIBERTY, NetlistError, read_liberty, read_spare_list, read_verilog,
+                     revision_cells, spare_cells, verilog_name)
 
 BENCH = Path(__file__).resolve().parent / "xprop_tb.sv"
 
@@ -26,6 +26,7 @@ parser.add_argument("--q-delay", type=float, default=0.1, help="ns on every flop
 parser.add_argument("--minutes", type=float, default=10)
 parser.add_argument("--top", default="saffron_dbg")
 parser.add_argument("--revision-bits", type=int, default=REVISION_BITS, help="IDCODE version bits from tie cell pairs")
+parser.add_argument("--spares-in-use", help="spares that a metal ECO has connected, one name a line; without it every spare must be idle")
 arguments = parser.parse_args()
 
 folder = Path(arguments.folder)
@@ -39,6 +40,7 @@ print(f"xprop_sim: {' '.join(arguments.netlist)}")
 netlist = None
 try:
     cells = read_liberty(CELL_LIBERTY, SRAM_LIBERTY)
+    in_use = read_spare_list(arguments.spares_in_use) if arguments.spares_in_use else None
     for path in arguments.netlist:
         if re.search(rf"^\s*module\s+{re.escape(arguments.top)}\b", Path(path).read_text(), re.M):
             netlist = read_verilog(path, arguments.top)
@@ -47,7 +49,7 @@ except (NetlistError, OSError) as error:
 if netlist is None:
     finish([f"no module {arguments.top} in {' '.join(arguments.netlist)}"])
 failures = []
-spares = spare_cells(netlist, cells)
+spares = spare_cells(netlist, cells, in_use)
 revision = revision_cells(netlist, cells, arguments.revision_bits)
 failures += [f"spare cells: {problem}" for problem in spares.problems]
 failures += [f"revision cells: {problem}" for problem in revision.problems]
@@ -55,6 +57,8 @@ spare_flops = sorted(spares.flops, key=lambda instance: instance.name)
 ties = revision.instances
 print(f"  spare cells: {len(spares.instances)} in {len(spares.groups)} groups, {len(spare_flops)} of them flops with "
       f"the reset tied low")
+if in_use is not None:
+    print(f"  spares in use, not held to a level: {len(spares.used)}" + (f" ({', '.join(sorted(spares.used))})" if spares.used else ""))
 print(f"  revision tie cells: {len(ties)} for {arguments.revision_bits} bits, version {revision.word(arguments.revision_bits)}")
 
 levels = {
