@@ -159,3 +159,4 @@ clean-flow:
 include flow/backend.mk
 include verify.mk
 include flow/views.mk
+include eco/eco.mk

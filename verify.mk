@@ -15,7 +15,9 @@ ci: bench mbist-test ci-flow
 
 # FULL SIGN-OFF
 # Rebuilds every level from the RTL to the GDS, runs the sign-off command, then the project's
-# own checks on the final netlist. Each own check runs even when an earlier one fails.
+# own checks on the final netlist. Each own check runs even when an earlier one fails. The
+# ECO level of release 1.3 (eco/eco.mk) follows release 1.2's, and also runs alone as
+# make eco-signoff.
 FINAL_NETLIST := $(BACKEND_DIR)/final.v
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
@@ -32,4 +34,5 @@ signoff: backend views
 	$(MAKE) check-clock-slew || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) checksums || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $${status:-0}
