@@ -11,7 +11,7 @@ bench:
 mbist-test:
 	$(SYSTEM_PYTHON) tests/mbist/run.py --jobs 4
 
-ci: bench mbist-test ci-flow
+ci: bench eco-bench mbist-test ci-flow
 
 # FULL SIGN-OFF
 # Rebuilds every level from the RTL to the GDS, runs the sign-off command, then the project's

@@ -16,7 +16,7 @@ ECO_SPARES := $(ECO_DIR)/eco_spares.txt
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_CHECKSUMS := $(ECO_DIR)/checksums.txt
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-views eco-signoff
+.PHONY: eco-source eco-bench eco-synth eco-layout eco-final eco-views eco-signoff
 
 ifneq ($(BACKEND_DIR),$(ECO_DIR))
 
@@ -37,6 +37,11 @@ $(ECO_SOURCE)/design.json: $(ECO_STAMPS)/source.sha | $(ECO_LOGS)
 	cp -r rtl tb model $(ECO_SOURCE)/
 	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH) > $(ECO_LOGS)/patch.log
 	$(PYTHON) eco/patched_design.py $(ECO_SOURCE)
+
+# BENCH OF THE PATCHED SOURCES
+# CI runs it beside the main bench.
+eco-bench: $(ECO_SOURCE)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only design,bench -j 4 --out $(SIGNOFF_OUT)/eco_bench
 
 # SYNTHESIS OF THE PATCHED RTL
 # The project's own script, with its RTL list and output folder from the environment, so
