@@ -24,12 +24,15 @@ Logic
 -----
 
 ``read_data_q`` in ``dbg_config`` loads the register read value in state DECODE and the
-buffer read data in BUF_WAIT, behind its own clock gate. In the patched RTL the read value of
-address 0x00 carries the version in bits 19:16, so the new next state of ``read_data_q[16+n]``
-is the version bit n when the state is DECODE and the register address is 0x00, and the old
-one otherwise. The change builds exactly that:
+buffer read data in BUF_WAIT, behind its own clock gate. The read mux gives the ID value
+wherever ``address[5:0]`` is zero outside the comparator window (``address[7:6]`` not 01),
+that is at 0x00, 0x80 and 0xC0. The last two are not readable and answer ERROR, but
+``read_data_q`` still loads the value. In the patched RTL that value carries the version in
+bits 19:16, so the new next state of ``read_data_q[16+n]`` is the version bit n when the
+state is DECODE and the address is one of these three, and the old one otherwise. The change
+builds exactly that:
 
-* a select, ``state == DECODE`` and ``address[5:0] == 0`` and ``address[7:6] == 0``, from a
+* a select, ``state == DECODE`` and ``address[5:0] == 0`` and ``address[7:6] != 01``, from a
   nand2, a nor2 and a buf_4;
 * a mux2 in front of the D pin of each of the four registers, with the old data net on A0,
   the version bit's tie net on A1 and the select on S.
@@ -38,9 +41,10 @@ The three decodes already exist in the netlist, because the read mux needs them.
 finds the nets that carry them by simulating the netlist on 4,096 patterns, with every
 register output free and the address bits biased towards zero, and taps the copy nearest the
 select gates that is below the fanout limit of 8. On the database of release 1.2 it finds
-five copies of ``address[5:0] == 0``, one of ``address[7:6] == 0`` and eleven of
-``state != DECODE``, and taps ``net7637``, ``_05272_`` and ``_05377_``. The equivalence check
-of sign-off proves the result against the patched RTL.
+five nets that carry ``address[5:0] == 0``, eleven that carry ``address[7:6] != 01`` and
+eleven that carry ``state != DECODE``, and taps ``net7637``, ``_05292_`` and ``_05377_``. The
+equivalence check of sign-off proves the result against the patched RTL, over every state,
+opcode and address.
 
 The version is then moved from 1 to 2 in the ties. Bit 0's net moves from
 ``u_revision_0.u_tie_high`` to ``u_tie_low`` and bit 1's from ``u_revision_1.u_tie_low`` to
@@ -61,7 +65,7 @@ against the tie cells' capacitance limit of 0.3 pF, which sign-off checks.
 ==================  ====================  ====================================================
 spare               use                   inputs and output
 ==================  ====================  ====================================================
-spare_53_nand2_1    address decode        ``net7637``, ``_05272_``; ``eco_id_address_n``
+spare_53_nand2_1    address decode        ``net7637``, ``_05292_``; ``eco_id_address_n``
 spare_53_nor2_1     select                ``eco_id_address_n``, ``_05377_``; ``eco_id_select_raw``
 spare_53_buf_4      select driver         ``eco_id_select_raw``; ``eco_id_select``
 spare_53_mux2_1     bit 19                ``_00247_``, version bit 3, select; ``eco_id_data_19``
@@ -77,10 +81,31 @@ exercised by this change.
 Nets
 ----
 
-Twenty-seven nets are joined or cut by the edit: the four old data nets, which now end at a
-mux; the four new data nets; the three decode taps; the three select nets; the four version
-nets; the two open nets of the swapped pairs; and the six tie nets of the groups whose inputs
-were cut. The router also takes nine nets that lie in the way, listed under Routing below.
+The edit joins or cuts 27 nets, and the router takes nine more that lie in its way (section
+Routing). Two of the 27 are the open nets of the swapped pairs, which carry no wire, so 34
+nets are rerouted, which is the bound of the ``nets_rerouted`` goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - nets
+     - change
+   * - ``net13479``, ``net6888``, ``net6945``, ``_00247_``
+     - old data nets of bits 16 to 19, now ending at a mux's A0
+   * - ``eco_id_data_16`` to ``eco_id_data_19``
+     - new, from each mux to its register's D pin
+   * - ``net7637``, ``_05292_``, ``_05377_``
+     - decode taps, one load more each
+   * - ``eco_id_address_n``, ``eco_id_select_raw``, ``eco_id_select``
+     - new, the select
+   * - ``u_tap.u_revision_0.level`` to ``u_tap.u_revision_3.level``
+     - version nets, one mux load more each, bits 0 and 1 moved to the other cell of their pair
+   * - ``u_tap.u_revision_0.tie_high``, ``u_tap.u_revision_1.tie_low``
+     - open nets of the swapped pairs, no wire
+   * - ``spare_46_low_0``, ``spare_48_low_0``, ``spare_53_low_0`` to ``spare_53_low_3``,
+       ``spare_55_low_0``
+     - tie nets of the four groups, cut from the used inputs
 
 Routing
 -------
@@ -104,8 +129,10 @@ round. The script lists it, and make runs the script again from the database of 
 net released (at most four rounds). On the database of 1.2 the first round leaves one spacing
 violation against ``net7993``, and the second routes clean. The released nets are
 ``_04346_``, ``_04611_``, ``_12008_``, ``cfg_evt[124]``, ``net12439``, ``net7177``,
-``net7993``, ``net9395`` and ``u_config.data_q[13]``. Thirty-six nets are rerouted in all, which
-is the bound of the ``nets_rerouted`` goal.
+``net7993``, ``net9395`` and ``u_config.data_q[13]``, all of them signal nets, so each has a
+new wire of the same connections. A clock net is never released. If one covered a pin that
+the edit connects, the router would be left with a violation that no release can repair, and
+the script stops with an error rather than move a clock wire.
 
 Layers
 ------
@@ -139,9 +166,11 @@ worst hold, fast                             +0.030 ns     +0.031 ns
 slew, capacitance and fanout violations      0             0
 ===========================================  ============  ============
 
-The select path starts at ``header_q`` in the cycle before DECODE and reaches the muxes with
-2.5 ns to spare. The tie nets are constant and carry no timing. Hold at the four registers
-only gains from the added mux.
+``header_q`` and ``state_q`` load on the edge that enters DECODE, so the select is a
+one-cycle path from those registers, and it reaches the muxes with about 2.5 ns to spare. The
+tie nets are constant and carry no timing. The change also adds hold paths into the four D
+pins through the select, so hold at those pins is reported at both corners in every mode in
+the run record of the change.
 
 Later revisions
 ---------------

@@ -213,8 +213,9 @@ Bus and debug port
 * The mailbox window is 16 bytes at ``WINDOW_BASE`` (default 0xE004_0000). The system's bus
   decoder must route window accesses to a slave that answers with zero wait states and OKAY,
   and select ``mbox_hrdata`` as its read data. The block drives no ``HREADYOUT``.
-* ``IDCODE`` is a parameter with a default of 0x1000_0001, which carries no manufacturer code.
-  Chip integration sets the real value.
+* ``IDCODE`` is a parameter with a default of 0x2000_0001 in release 1.3 (0x1000_0001 in
+  release 1.2), which carries no manufacturer code. Chip integration sets the real value. Its
+  version field, bits 31:28, comes from the tie pairs of the layout, not from the parameter.
 * The JTAG pins lie on the north edge at the block's central channel.
 
 Test
@@ -331,17 +332,27 @@ implants and wells) and TopMetal1 stay as they are. For each spare that the fix 
 * a flop also gets its CLK from a leaf of its clock's tree and RESET_B from its domain's reset,
   and the fix is then timed like any other change of the clock tree's loads.
 
-In the database this is an ECO round as in the flow's ECO steps: the pins are reconnected, the
-wires of every touched net are destroyed, and incremental global routing and detailed routing
-restore them. Unused spares stay as they are.
+Release 1.3 is the first fix made this way (Saffron-DBG release 1.3 metal change). Its script
+edits the netlist of the final database, then routes only the nets that it changed. Every
+other net is held as fixed special shapes while the router runs, because OpenROAD's detailed
+router otherwise moves neighbours and clock trunks. A net whose Metal2 covers a pin that the
+fix connects anew is released and rerouted with the fix, as is any net left in a violation
+after a routing round. The router takes each net whole, so a rerouted net loses its old wire on
+every layer, and the fix's mask list is every layer that the old and the new wires of those
+nets use (Metal1 to Metal5 and Via1 to Via4 in release 1.3). Release 1.3 uses seven spare
+logic cells and no spare flop, so the procedure for a spare flop above has not yet been run.
+Unused spares stay as they are.
 
 The version field of ``IDCODE`` (bits 31 to 28) comes from four tie pairs in the TAP,
 ``u_tap.u_revision_<n>.u_tie_high`` (sg13g2_tiehi) and ``u_tap.u_revision_<n>.u_tie_low``
 (sg13g2_tielo) for version bit n. One cell of each pair drives the bit and the other is open.
 The two cells of a pair abut in one row of the central channel near the TAP, are dont_touch,
-and no tie repair or buffering splits them. A version bit is changed by the same kind of fix:
-the bit's wire is cut from the cell that drives it and joined to the other cell of the pair,
-usually a few microns of Metal1 and Metal2 with their vias. The spare map marks which cell of
+and no tie repair or buffering splits them. From release 1.3 the same four nets give
+ID[19:16] as well, through four spare muxes, so a later revision changes the tie pairs alone
+and IDCODE and ID follow together. A version bit is changed by the same kind of fix: the bit's
+net is moved from the cell that drives it to the other cell of the pair. In principle that is
+a few microns of Metal1 and Metal2 at the pair, but with the flow's router the bit's whole net
+is rerouted, to the IDCODE register and the ID mux. The spare map marks which cell of
 each pair drives its bit.
 
 Hand-off views

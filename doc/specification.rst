@@ -53,7 +53,8 @@ scan_out[7:0]       out    west   scan chain outputs
 Parameters: ``N_ADDR_CMP`` (number of address comparators, even, 6 to 12, default 12, chosen from the first
 synthesis as described under Size),
 ``WINDOW_BASE`` (byte address of the mailbox window, 16-byte aligned, default 0xE004_0000) and
-``IDCODE`` (the TAP's identification code, default 0x1000_0001, set by chip integration).
+``IDCODE`` (the TAP's identification code, default 0x2000_0001 from release 1.3, set by chip
+integration).
 
 The window is a slave of the CPU bus. The system's bus decoder selects ``mbox_hrdata`` for
 reads of the window, so ``mbox_hrdata`` is don't-care outside a window read data phase. The
@@ -447,36 +448,37 @@ with TMS high.
 Revision field
 ~~~~~~~~~~~~~~
 
-IDCODE[31:28] is the version field. Its value is 1 (IDCODE 0x1000_0001), and bits 27:0 are
-the ``IDCODE`` parameter as before. The four version bits do not come from the parameter
-directly. Each is the output of a ``dbg_revision_bit``, which holds a tie-high cell and a
-tie-low cell side by side and connects the bit to the one that its ``BIT_VALUE`` parameter
-(``IDCODE[28+n]``) selects. Both cells are kept by synthesis, the unused one with its output
-open, so a later mask set can change any bit by moving one net in metal.
+IDCODE[31:28] is the version field, and bits 27:0 are the ``IDCODE`` parameter. The version is
+2 from release 1.3 (IDCODE 0x2000_0001) and was 1 in releases 1.0 to 1.2. The four version
+bits do not come from the parameter directly. Each is the output of a ``dbg_revision_bit``,
+which holds a tie-high cell and a tie-low cell side by side and connects the bit to the one
+that its ``BIT_VALUE`` parameter (``IDCODE[28+n]``) selects. Both cells are kept by synthesis,
+the unused one with its output open, so a later mask set can change any bit by moving one net
+in metal. From release 1.3 the same four nets also give ID[19:16], so IDCODE and the ID
+register always show the same version. In release 1.2 ID[31:16] was the constant 1.
 
 =====  ========================  ===================================  ===================================
 bit    instance                  tie-high cell (``sg13g2_tiehi``)     tie-low cell (``sg13g2_tielo``)
 =====  ========================  ===================================  ===================================
-28     ``u_tap.u_revision_0``    ``u_tie_high``, drives the bit       ``u_tie_low``, output open
-29     ``u_tap.u_revision_1``    ``u_tie_high``, output open          ``u_tie_low``, drives the bit
+28     ``u_tap.u_revision_0``    ``u_tie_high``, output open          ``u_tie_low``, drives the bit
+29     ``u_tap.u_revision_1``    ``u_tie_high``, drives the bit       ``u_tie_low``, output open
 30     ``u_tap.u_revision_2``    ``u_tie_high``, output open          ``u_tie_low``, drives the bit
 31     ``u_tap.u_revision_3``    ``u_tie_high``, output open          ``u_tie_low``, drives the bit
 =====  ========================  ===================================  ===================================
 
 Both tie outputs are Metal1 pins inside a 1.92 x 3.78 um cell (``L_HI`` at x 1.30 to 1.585 um,
 y 2.165 to 2.91 um, ``L_LO`` at x 1.095 to 1.585 um, y 0.485 to 1.23 um, from the kit's LEF).
-A change therefore touches only the interconnect above the cells:
-
-* the Metal1 shapes and Via1 cuts where the router landed the net on the old pin are removed;
-* Via1 on the new pin and a Metal2 jog of a few microns back to the net are added, or a
-  Metal1 strap across the cell boundary when the two cells abut and the net reaches them on
-  Metal1.
-
-Cont and the layers below it, and every layer from Via2 up, stay as they are, so the change
-costs at most the Metal1, Via1 and Metal2 masks. This needs the two cells of a pair abutted in
-one row, kept under their names by every flow step after synthesis, and left out of tie fanout
-repair. After such a change the ``IDCODE`` parameter is set to the new value in the same
-release, so that the RTL, the netlist and the layout agree.
+In principle a change touches only the interconnect above the cells: the landing of the net on
+the old pin is removed, and Via1 on the new pin with a short Metal2 jog back to the net is
+added, which costs the Metal1, Via1 and Metal2 masks. The flow's router can't do that. It
+takes a net whole, so a swap destroys and reroutes the bit's whole net, up to the registers
+that read it, on every layer that the old and the new wires use. In release 1.3 bits 28 and
+29 were swapped this way, together with the change of the ID read, and the mask list was
+Metal1 to Metal5 with Via1 to Via4 (Saffron-DBG release 1.3 metal change, section Layers).
+The two cells of a pair abut in one row, are kept under their names by every flow step after
+synthesis, and are left out of tie fanout repair. After such a change the ``IDCODE`` parameter
+is set to the new value in the release's RTL patch, so that the RTL, the netlist and the
+layout agree.
 
 Mailbox
 -------
@@ -574,7 +576,7 @@ ignore writes. An unlisted address gives ERROR.
 =======  ===============  ====  ==================================================================
 address  register         type  fields
 =======  ===============  ====  ==================================================================
-0x00     ID               RO    [7:0] N_ADDR_CMP, [15:8] 4 data comparators, [31:16] version 1
+0x00     ID               RO    [7:0] N_ADDR_CMP, [15:8] 4 data comparators, [19:16] version
 0x01     CTRL             RW    [0] DEBUG_EN, [1] TRACE_EN, [2] PROG_TRACE, [3] DATA_TRACE,
                                 [4] TS_EN
 0x02     STATUS           RO    [1:0] OWNER (0 idle, 1 trace, 2 readout, 3 MBIST),

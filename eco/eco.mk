@@ -8,7 +8,7 @@ ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_LOGS := $(ECO_DIR)/logs
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCH := eco/revision_2.patch
-ECO_SCRIPT := eco/revision_2.tcl
+ECO_SCRIPT := eco/revision_2.py
 ECO_CONFIG := signoff/saffron_dbg_eco.toml
 ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/saffron_dbg_eco
 ECO_VIEWS := $(ECO_DIR)/views
@@ -16,7 +16,7 @@ ECO_SPARES := $(ECO_DIR)/eco_spares.txt
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_CHECKSUMS := $(ECO_DIR)/checksums.txt
 
-.PHONY: eco-source eco-bench eco-synth eco-layout eco-final eco-views eco-signoff
+.PHONY: eco-source eco-bench eco-synth eco-layout eco-final eco-views eco-image eco-signoff
 
 ifneq ($(BACKEND_DIR),$(ECO_DIR))
 
@@ -60,12 +60,21 @@ $(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.sha | $(ECO_LOGS)
 eco-layout: $(ECO_DIR)/eco.odb
 
 $(ECO_STAMPS)/eco.sha: $(BACKEND_DIR)/final.gds FORCE | $(ECO_STAMPS)
-	$(STAMP) $@ $(BACKEND_DIR)/final.odb $(ECO_SCRIPT)
+	$(STAMP) $@ $(BACKEND_DIR)/final.odb $(ECO_SCRIPT) flow/common.tcl flow/config.tcl@DESIGN flow/config.tcl@LIBRARIES =$(PDK_ROOT)
 
+# A round that ends in a violation against a held net lists that net and exits with 3, and
+# the next round starts again from release 1.2's database with the net released.
 $(ECO_DIR)/eco.odb $(ECO_DIR)/eco_nets.txt $(ECO_SPARES) &: $(ECO_STAMPS)/eco.sha | $(ECO_LOGS)
-	rm -f $(ECO_DIR)/eco.odb $(ECO_DIR)/eco_nets.txt $(ECO_SPARES)
-	BACKEND_DIR=$(BACKEND_DIR) ECO_DIR=$(ECO_DIR) $(OPENROAD) $(ECO_SCRIPT) > $(ECO_LOGS)/eco.log
-	test -s $(ECO_DIR)/eco.odb && test -f $(ECO_DIR)/eco_nets.txt && test -f $(ECO_SPARES)
+	rm -f $(ECO_DIR)/eco.odb $(ECO_DIR)/eco_nets.txt $(ECO_SPARES) $(ECO_DIR)/eco_release.txt
+	for round in 1 2 3 4; do \
+	  status=0; \
+	  BACKEND_DIR=$(BACKEND_DIR) ECO_DIR=$(ECO_DIR) openroad -python -no_init -no_splash -exit $(ECO_SCRIPT) \
+	    > $(ECO_LOGS)/eco_round$$round.log 2>&1 || status=$$?; \
+	  grep '^eco:' $(ECO_LOGS)/eco_round$$round.log | tail -n 2 || true; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -n 20 $(ECO_LOGS)/eco_round$$round.log; exit 1; }
+	test -s $(ECO_DIR)/eco.odb && test -s $(ECO_DIR)/eco_nets.txt && test -s $(ECO_SPARES)
 
 # FINAL VIEWS
 # The final stage of release 1.2 run on this folder. It reads eco.odb and only renames nets
@@ -92,6 +101,15 @@ $(ECO_STAMPS)/spare_map.sha: $(ECO_DIR)/final.gds FORCE | $(ECO_STAMPS)
 
 $(ECO_SPARE_MAP): $(ECO_STAMPS)/spare_map.sha | $(ECO_LOGS)
 	BACKEND_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS) $(OPENROAD) eco/spare_map.tcl > $(ECO_LOGS)/spare_map.log
+
+# PICTURE
+# The ECO level's layout with the rerouted wires and the spares in use marked, whole and
+# around the change.
+eco-image: runs/eco_revision_2.png
+
+runs/eco_revision_2.png: $(ECO_DIR)/final.gds $(ECO_DIR)/eco_nets.txt $(ECO_SPARES) eco/eco_shapes.py eco/eco_png.py
+	openroad -python -no_init -no_splash -exit eco/eco_shapes.py $(ECO_DIR)/final.odb $(ECO_DIR)/eco_nets.txt $(ECO_SPARES) $(ECO_DIR)/eco_shapes.txt
+	$(KLAYOUT_PYTHON) eco/eco_png.py $(ECO_DIR)/final.gds $(ECO_DIR)/eco_shapes.txt $@ runs/eco_revision_2_zoom.png
 
 # SIGN-OFF OF THE ECO LEVEL
 # The sign-off command and then every own check of release 1.2, each on this level's folders.

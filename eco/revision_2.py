@@ -82,9 +82,11 @@ old_revision = sum(1 << index for index, pair in enumerate(tie_pairs) if pair["d
 note(f"version in the ties: {old_revision}, new version {REVISION}")
 
 # DECODE NETS BY FUNCTION
-# The ID read needs the decode of state DECODE and of register address 0x00. Synthesis
-# already built both for the read mux, so the nets that carry them are found by simulating
-# the netlist on biased random patterns, with every register output as a free input.
+# The ID read needs the decode of state DECODE and of the addresses that read the ID value:
+# address[5:0] zero outside the comparator window (address[7:6] not 01), so 0x80 and 0xC0 as
+# well as 0x00. Synthesis already built these decodes for the read mux, so the nets that
+# carry them are found by simulating the netlist on biased random patterns, with every
+# register output as a free input.
 liberty = design.evalTclString("dict get $cell_libs slow")
 functions = collections.defaultdict(dict)
 cell = None
@@ -182,7 +184,7 @@ def zero(names):
 
 targets = {
     "address_low_zero": zero(header[0:6]),
-    "address_high_zero": zero(header[6:8]),
+    "address_high_not_01": ~(values[header[6]] & ~values[header[7]]) & MASK,
     "state_not_decode": ~(values[state[0]] & zero(state[1:3])) & MASK,
 }
 for name in list(drivers):
@@ -310,7 +312,7 @@ address_zero_n = new_net("eco_id_address_n")
 select_raw = new_net("eco_id_select_raw")
 select = new_net("eco_id_select")
 reconnect(select_cells["nand2_1"], "A", taps["address_low_zero"])
-reconnect(select_cells["nand2_1"], "B", taps["address_high_zero"])
+reconnect(select_cells["nand2_1"], "B", taps["address_high_not_01"])
 reconnect(select_cells["nand2_1"], "Y", address_zero_n)
 reconnect(select_cells["nor2_1"], "A", address_zero_n)
 reconnect(select_cells["nor2_1"], "B", taps["state_not_decode"])

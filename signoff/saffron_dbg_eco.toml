@@ -11,7 +11,12 @@ gds = "build/eco/final.gds"
 start = "build/backend/final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "release 1.3 is a metal ECO on the routed database of release 1.2: every cell keeps its place, size and clock, the ports, pins and outline stay as they are, and only the wiring of the nets that the ECO changes may differ"
+except = [
+  "eco_id_*", "u_tap.u_revision_*", "spare_46_low_0", "spare_48_low_0", "spare_53_low_*", "spare_55_low_0",
+  "_00247_", "net13479", "net6888", "net6945", "net7637", "_05292_", "_05377_",
+  "_04346_", "_04611_", "_12008_", "cfg_evt*124*", "net12439", "net7177", "net7993", "net9395", "u_config.data_q*13*",
+]
+reason = "the layers are the change's mask list, on which only the 34 routed nets that the change joins, cuts or releases may differ (Saffron-DBG release 1.3 metal change, sections Nets and Routing); release 1.3 is a metal ECO on the routed database of release 1.2: every cell keeps its place, size and clock, the ports, pins and outline stay as they are, and only the wiring of the nets that the ECO changes may differ"
 
 [[goal]]
 figure = "cells_added"
@@ -31,4 +36,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 34
