@@ -212,8 +212,25 @@ def scan(block, report, settings):
           + ("" if stitched else " (chains are stitched after placement)"))
 
 
+def read_config(path):
+    # Included files add up, as the sign-off command reads them: tables merge and arrays extend.
+    settings = tomllib.load(open(path, "rb"))
+    included = settings.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        settings = merge(settings, read_config(name))
+    return settings
+
+
+def merge(first, second):
+    if isinstance(first, dict) and isinstance(second, dict):
+        return {**first, **{key: merge(first[key], value) if key in first else value for key, value in second.items()}}
+    if isinstance(first, list) and isinstance(second, list):
+        return first + second
+    return first
+
+
 def taps(block, report, toml_path, taps_path):
-    sources = tomllib.load(open(toml_path, "rb"))["power"]["sources"]
+    sources = read_config(toml_path)["power"]["sources"]
     built = {}
     for line in open(taps_path):
         net, _, _, x, y = line.split()[:5]
