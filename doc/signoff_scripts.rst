@@ -45,6 +45,23 @@ instance whose name begins with ``spare_`` followed by its group number (``spare
 A spare flop is then on no clock tree and in no scan chain, and its ``Q`` is held at 0 by its
 reset.
 
+A spare that a metal ECO has connected breaks the last two rules on purpose. Such a spare is in
+use: one of its inputs is on a net that no tie cell of its group drives, or its output has a
+load (for a tie cell, a load outside its group). The clock gating, X, scan shift and power
+scripts take ``--spares-in-use FILE``, a list of instance names one a line, as the ECO script
+writes it. Exactly the listed spares may then be in use, and they count as logic: a spare flop
+in use must be clocked from a port and sit on a chain like any other flop. A spare in use that
+is not listed, a listed name that is no spare and a listed spare that is still tied and open
+are faults. Without the option every spare must be idle, as in release 1.2.
+
+On a scratch copy of release 1.2's final database with ``spare_00_nand2_1/A`` moved from its
+tie net to ``test_mode``, the clock gating script, the scan trace (``--trace-only``) and the
+power script's cell count (``--cells-only``) failed without a list, with an empty list and
+with a list naming ``spare_01_nand2_1``, and passed with ``spare_00_nand2_1`` listed. The X
+script failed without the list and passed with it. With
+``spare_00_dfrbp_1/D`` moved instead and listed, scan shift failed on ``1 flops on no chain``
+and clock gating on a flop clocked from ``spare_00_tielo_0``.
+
 Four bits of the IDCODE version field come from pairs of tie cells,
 ``u_tap.u_revision_<n>.u_tie_high`` (``sg13g2_tiehi``) and ``u_tap.u_revision_<n>.u_tie_low``
 (``sg13g2_tielo``), n = 0 to 3, of which exactly one drives a load. The reader reports a fault
@@ -566,6 +583,12 @@ fails when the map is missing, lacks its header or has a line that it cannot rea
 * a point lies outside the die area of ``backend/final.def``, or off the cell as that DEF
   places it, with the cell's size from the kit's LEF.
 
+After a metal ECO the role of every spare in use ends in ``, in use``. The ECO level writes its
+map with ``eco/spare_map.tcl``, which gives the same rows as the views step and adds the mark,
+and the view check finds the spares in use in ``backend/final.v`` with the rule above and fails
+when a spare in use is not marked or a marked spare is idle. On release 1.2's database the ECO
+map equals the views step's map byte for byte.
+
 Release 1.1's views have no map, so the view check fails on them with
 ``saffron_dbg_spares.tsv: cannot check: [Errno 2] No such file or directory``. On a scratch
 backend with the spare group above, written from release 1.1's database with the cell centres
@@ -582,6 +605,8 @@ y of ``spare_00_or2`` set to 140 um      ``is off its cell, placed at (427.000, 
 ``spare_00_xor2`` given as an xnor2      ``is a sg13g2_xnor2_1 here and a sg13g2_xor2_1 in the netlist``
 row for ``spare_01_nand2`` added         ``spare_01_nand2 is no spare cell of the netlist``
 row of ``spare_00_nand2`` given twice    ``spare_00_nand2 is listed twice``
+``spare_05_or2_1`` marked in use         ``spare_05_or2_1 is marked in use, but the netlist still has it tied and open``
+spare in use, map without the mark       ``spare_00_nand2_1 is in use in the netlist, but its row is not marked 'in use'``
 =======================================  =============================================================
 
 Clock-pin slew
@@ -764,7 +789,8 @@ It fails when:
 * a spare cell is resized or replaced, a spare gate or tie has no dont_touch, or a tie cell
   drives more than 8 spare inputs,
 * a spare output drives a net, or a spare input (the flop's ``D``, ``CLK`` and ``RESET_B``
-  included) is not on a tie cell of its group, or a spare flop is on a clock net,
+  included) is not on a tie cell of its group, or a spare flop is on a clock net, unless the
+  spare is listed in ``--in-use FILE`` (below),
 * a spare cell's supply pin is not connected,
 * the spare logic cells are fewer than 2% of the logic cells, or a logic cell lies more than
   150 um from every group's centre,
@@ -775,8 +801,130 @@ On scratch copies of a routed database it failed on a spare removed (``spare_05 
 nand2_1``), on a spare output connected to a net, on a revision pair moved apart, on a spare's
 VDD pin cut, and on a missing database.
 
+With ``--in-use FILE`` the report names each spare in use with its cell and counts the idle
+spare logic cells, and the 2% share is that of the idle ones, with the spares in use counted as
+logic cells. Exactly the listed spares must be in use, by the rule of the netlist reader above,
+and a spare in use needs no dont_touch, since the ECO has to clear it to connect the cell. On a
+scratch copy of release 1.2's final database with ``spare_00_nand2_1/A`` moved from its tie net
+to ``test_mode``:
+
+=================================  ================================================================
+list                               result
+=================================  ================================================================
+no option                          ``spare_00_nand2_1/A is on test_mode, not on a tie cell of its group``
+empty file                         the same, and ``spare_00_nand2_1 is in use but not in`` the list
+``spare_00_nand2_1``               PASS, ``spares in use: 1, idle spare logic cells: 979``
+``spare_01_nand2_1``               ``spare_01_nand2_1 is listed ... but is still tied and open``
+missing file                       ``the list of spares in use cannot be read``
+=================================  ================================================================
+
 ``scripts/decap_capacitance.py`` gives the capacitance of the two decap cells that the route
 stage places, from an ngspice AC analysis at 1 MHz of the kit's cell netlists with the kit's
 typical models at 1.2 V (35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``).
 The values are typed into ``flow/config.tcl`` (section DECAP). The script fails when ngspice
 gives no capacitance for a cell.
+
+ECO level
+---------
+
+Release 1.3 is a metal ECO on the routed database of release 1.2: bits 31 to 16 of the ID
+register read the four revision tie nets of the TAP, and the version becomes 2. The RTL,
+constraints and flow scripts of release 1.2 stay as they are, so ``make signoff`` still
+rebuilds its database bit for bit. The RTL, model and bench change is ``eco/revision_2.patch``
+and the database change is ``eco/revision_2.tcl``. ``eco/eco.mk`` builds the level in
+``build/eco`` from ``build/backend/final.odb``, and each stage is stamped with
+``flow/stamp.py`` like the flow's stages:
+
+==================  ==========================================================================
+target              result
+==================  ==========================================================================
+``eco-source``      copies of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco/src`` with the
+                    patch applied (no fuzz), and a ``design.json`` there that names the copies
+``eco-bench``       sign-off's design and bench checks on the patched sources, run by
+                    ``make ci``
+``eco-synth``       ``build/eco/synth.v``, from the patched RTL by ``flow/synth.tcl`` with
+                    ``RTL_FILES`` and ``FLOW_DIR`` set, so ``build/flow`` is left alone
+``eco-layout``      ``eco.odb``, ``eco_nets.txt`` and ``eco_spares.txt`` from the ECO script
+``eco-final``       release 1.2's final stage with ``BACKEND_DIR=build/eco``: ``final.odb``,
+                    ``.def``, ``.v``, ``_pg.v``, ``.gds``, ``.spef`` and the corner SPEFs
+``eco-views``       the hand-off views in ``build/eco/views``
+``eco-signoff``     the level up to its views, sign-off of ``signoff/saffron_dbg_eco.toml``
+                    into ``build/signoff/saffron_dbg_eco``, then every own check of the level
+==================  ==========================================================================
+
+``make signoff`` runs ``make eco-signoff`` after release 1.2's own checks, and fails when
+either level fails. ``SIGNOFF_RECORD=--record`` records both levels, the ECO level under the
+name ``saffron_dbg_eco``.
+
+The final stage only renames nets that share a cell's name and connects supply pins, so it
+adds, removes and moves no cell. The sign-off configuration holds that with its ``[frozen]``
+table against release 1.2's final database and with goals of zero cells added, removed,
+moved and resized. It shares the limits and ``signoff/saffron_dbg.common.toml`` (macros,
+modes, ports, scan, power, structure and crossings) with release 1.2's configuration.
+
+The bench opens its test cases by a path from the root of the checkout, so ``tests/cases`` is
+not copied and the patched ``design.json`` names the checkout's folder. The patch does not
+touch it.
+
+The views come from ``flow/views.mk`` in a second make with ``BACKEND_DIR=build/eco`` and
+``VIEWS_DIR=build/eco/views``, which takes the database as it stands and rebuilds no stage.
+The spare map comes from ``eco/spare_map.tcl`` instead, because the views step of release 1.2
+does not mark the spares in use.
+
+Own checks
+~~~~~~~~~~
+
+Each check runs even when an earlier one fails, with these arguments:
+
+=========================  =====================================================================
+check                      ECO level
+=========================  =====================================================================
+clock gating               ``build/eco/final.v --spares-in-use build/eco/eco_spares.txt``
+X after reset              the same, with ``--folder build/eco/own_scripts/xprop``
+scan shift                 the same, with ``--folder build/eco/own_scripts/scan_shift``
+workload power and MBIST   ``build/eco/final.odb --spef build/eco/final.spef``, the ECO
+                           configuration, ``build/eco/src/design.json`` (the patched bench),
+                           ``--folder build/eco/power``, sign-off's report of the level and the
+                           spares in use
+clock tree report          ``build/eco --power build/eco/power``
+spare report               ``build/eco/final.odb --in-use build/eco/eco_spares.txt``
+TopMetal2                  ``build/eco/final.gds``
+clock-pin slew             ``CHECK_ODB=build/eco/final.odb CHECK_SPEF=build/eco/final``, logs in
+                           ``build/eco/logs``
+view check                 ``build/eco/views --backend build/eco --signoff
+                           build/signoff/saffron_dbg_eco``, with the ECO configuration for the
+                           supply taps
+=========================  =====================================================================
+
+Last, ``build/eco/checksums.txt`` takes the checksums of the patched netlist, the ECO database
+and the final views, as ``make checksums`` does for release 1.2.
+
+Trial on a stand-in
+~~~~~~~~~~~~~~~~~~~
+
+Until the ECO script is in, the level was tried on release 1.2's build with a stand-in script
+outside the repository that writes release 1.2's final database back with one added block
+property and empty lists of nets and spares (``make ... ECO_SCRIPT=FILE``). No stage of
+release 1.2 was redone, and the final stage gave the same netlist and GDS as release 1.2.
+
+==================================  ============================================================
+step                                result
+==================================  ============================================================
+patched synthesis                   20,354 cells against 20,284 for release 1.2, 47 s
+sign-off design and bench           PASS, the bench in 31 s (``make eco-bench`` 34 s)
+sign-off equivalence                FAIL, as it must be without the change: ``4 of 4496
+                                    registers' next states differ``, ``push_word[28]``,
+                                    ``push_word[29]``, ``u_config.read_data_q[16]`` and ``[17]``
+sign-off frozen                     PASS, 0 changes in all 16 items, every cell figure 0
+final stage, views, own checks      3 to 4 minutes, 8 minutes and 17 minutes on four cores
+clock gating, X, scan shift         PASS, no spare in use
+power and MBIST on the netlist      PASS (idle 7.7%, watch-only 36.9%, MBIST 11,268 cycles)
+clock tree report, spare report     PASS
+TopMetal2, clock-pin slew           PASS
+view check                          PASS against release 1.2's sign-off reports while the
+                                    stand-in was a plain copy; with the added property it fails,
+                                    as it must, on reports of another database
+==================================  ============================================================
+
+The power script read sign-off's report of release 1.2 for its IR scaling, and the sign-off
+command was not run on the whole level, so these figures say nothing about the ECO itself.
