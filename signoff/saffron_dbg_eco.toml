@@ -13,6 +13,7 @@ keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 reason = "release 1.3 is a metal ECO on the routed database of release 1.2: every cell keeps its place, size and clock, the ports, pins and outline stay as they are, and only the wiring of the nets that the ECO changes may differ"
 
+# CELLS
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -29,6 +30,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# REROUTED NETS
 [[goal]]
 figure = "nets_rerouted"
 max = 60
