@@ -912,6 +912,9 @@ step                                result
 ==================================  ============================================================
 patched synthesis                   20,354 cells against 20,284 for release 1.2, 47 s
 sign-off design and bench           PASS, the bench in 31 s (``make eco-bench`` 34 s)
+the same, release 1.2's RTL copied  FAIL in runs ``test=jtag``, ``test=window`` and
+over the patched RTL                ``test=resets``: ``IDCODE after Test-Logic-Reset: expected
+                                    20000001, seen 10000001``
 sign-off equivalence                FAIL, as it must be without the change: ``4 of 4496
                                     registers' next states differ``, ``push_word[28]``,
                                     ``push_word[29]``, ``u_config.read_data_q[16]`` and ``[17]``
