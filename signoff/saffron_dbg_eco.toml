@@ -18,6 +18,7 @@ except = [
 ]
 reason = "the layers are the change's mask list, on which only the 34 routed nets that the change joins, cuts or releases may differ (Saffron-DBG release 1.3 metal change, sections Nets and Routing); release 1.3 is a metal ECO on the routed database of release 1.2: every cell keeps its place, size and clock, the ports, pins and outline stay as they are, and only the wiring of the nets that the ECO changes may differ"
 
+# CELLS
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -34,6 +35,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# REROUTED NETS
 [[goal]]
 figure = "nets_rerouted"
 max = 34
