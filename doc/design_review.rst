@@ -12,7 +12,10 @@ Rows 20 to 24 are the findings of a review of the balanced clock tree plan of re
 (Saffron-DBG specification, Clock tree) by one reviewer, made before the first full run of that
 plan. Rows 25 to 33 are the findings of a review of the release 1.2 plan (trunk gates, banks
 quiet in test mode, revision cells, spare cells and decap) by one reviewer, made before the
-first run of that plan. Every other covering test named here has run and passes on the RTL, the
+first run of that plan. Row 34 is a fault found by reading release 1.2 (its README, run
+records, RTL and layout picture), which the metal change of release 1.3 fixes. Rows 35 to 41 are
+the findings of a review of that change's plan (Saffron-DBG release 1.3 metal change) by one
+reviewer, made before the first full run of the change. Every other covering test named here has run and passes on the RTL, the
 bench through the sign-off bench check. Bench runs are runs of the top-level testbench with the
 named ``+test=`` value.
 
@@ -419,3 +422,80 @@ named ``+test=`` value.
      - runs trunk-02 and trunk-03 (power estimates at the tree); runs trunk-05 and release-1.2,
        own power script: idle 1.865 mW, watch-only 36.9% of full load, decap leakage 17.8 uW
        at typical; runs trunk-09 and release-1.2b: 1.851 mW, 36.9%, 17.5 uW
+   * - 34
+     - The version is visible twice, and only IDCODE[31:28] is metal-programmable. ID[31:16]
+       (register 0x00) is the constant 1, which synthesis folds into the read logic. With the
+       tie pairs swapped to version 2 as the integration notes describe, the host reads IDCODE
+       0x2000_0001 while a ``REG_READ`` of ID still returns version 1.
+     - medium
+     - Release 1.3 changes metal only: ID[19:16] comes from the four tie nets through four spare
+       muxes, bits 31:20 read zero, and the ties give version 2. Release 1.2's RTL stays as it
+       is, and the RTL change is a patch.
+     - run rev2-01: sign-off's gate-level runs on the final netlist of the 1.3 level with the
+       patched bench (``test=jtag`` expects IDCODE 0x2000_0001 and ID 0x0002_040C), and on
+       release 1.2's final netlist with its own bench (version 1)
+   * - 35
+     - The plan's select, ``address == 0x00``, misses 0x80 and 0xC0. The read mux gives the ID
+       value wherever ``address[5:0]`` is zero and ``address[7:6]`` is not 01, so with header
+       argument 0x80 the patched RTL loads version 2 into ``read_data_q[19:16]`` in DECODE while
+       the change keeps 1. No port shows it (the packet answers ERROR), but the register's next
+       state differs.
+     - high
+     - The select is ``address[5:0] == 0`` and ``address[7:6] != 01`` and DECODE, from the
+       read mux's own decode nets.
+     - run rev2-01: sign-off's equivalence checks (``equiv`` against the patched RTL
+       synthesized, ``rtl`` against the patched RTL) on the 1.3 level
+   * - 36
+     - The mask list is longer than the change needs. Metal5 and Via4 change only because whole
+       nets are destroyed and rerouted, three old data nets and three version nets among them,
+       not because a new wire needs them.
+     - medium
+     - None in this release. OpenROAD's router takes a net whole, and keeping the old Metal5
+       segments would need wire surgery that the flow does not have. New wires are held to
+       Metal4, so Metal5 and Via4 only lose shapes, and the mask list says so.
+     - run rev2-01: frozen check on the 1.3 level, layer items Via4 and Metal5
+   * - 37
+     - A later tie-only revision costs more masks than the specification promised (Metal1, Via1
+       and Metal2). Rerouted the same way, a swap destroys the bit's whole net, which after
+       release 1.3 runs to the IDCODE register and to an ID mux.
+     - medium
+     - The specification (section Revision field) and the integration notes (section Spare
+       cells and metal-only fixes) now say that a swap reroutes the bit's whole net with the
+       flow's router, and give release 1.3's mask list.
+     - run rev2-01: frozen check on the 1.3 level, whose layer items list the version nets of
+       bits 0 and 1 on every changed layer
+   * - 38
+     - The plan's net count does not add up: its groups give 26 nets and the bound was 36, so
+       one unplanned reroute could have passed the frozen check.
+     - low
+     - The plan lists the rerouted nets by name (seven tie nets, not six). The goal bounds
+       ``nets_rerouted`` at the 34 rerouted nets that carry a wire, and the frozen exceptions
+       name exactly those.
+     - run rev2-01: goal ``nets_rerouted`` and the frozen exceptions, each of which must match
+       a change
+   * - 39
+     - The plan claimed that hold at the four registers only gains, but the select adds new
+       paths into their D pins, and hold was given at one corner in one mode. The select path is
+       also one cycle, not more, since ``header_q`` and ``state_q`` load on the edge that enters
+       DECODE.
+     - low
+     - The plan says so, and the run record gives setup and hold at the four D pins at slow and
+       fast in func, shift and mbist.
+     - run rev2-01: sign-off's timing of every mode at both corners, and the pin table of its
+       run record
+   * - 40
+     - The specification and the interface specification still described release 1.2 (ID
+       version 1, bit 28 on the tie-high cell, IDCODE 0x1000_0001), while the bench is written
+       from them.
+     - low
+     - Both now describe release 1.3 and keep release 1.2's values as history. The patched
+       bench expects version 2 and release 1.2's bench version 1.
+     - run rev2-01 and CI: sign-off's bench check on the 1.3 level
+   * - 41
+     - Two cases the plan left open: the long version nets end at mux gates and a metal-only
+       change can add no antenna diode, and a clock net covering a newly connected pin can't be
+       released.
+     - low
+     - The plan says that the script stops with an error in the second case. The first is left
+       to the antenna check, and a violation would need another route, not a cell.
+     - run rev2-01: sign-off's antenna check on the 1.3 level

@@ -42,7 +42,8 @@ for line in open(shapes_path):
         middle = box.center()
         box = box + db.Box(middle.x - half, middle.y - half, middle.x + half, middle.y + half)
     top.shapes(layout.layer(marks[kind][0])).insert(box)
-    extent += box
+    if kind == "spare":
+        extent += box
     counts[kind] += 1
 if not counts["wire"] or not counts["spare"]:
     sys.exit(f"eco_png: {counts['wire']} wire shapes and {counts['spare']} spares in {shapes_path}")
@@ -59,8 +60,8 @@ view.max_hier()
 view.zoom_fit()
 view.save_image(png_path, 1600, 1080)
 
-# The second picture shows the change's own area, with 20 um around it.
-margin = int(20.0 / layout.dbu)
+# The second picture shows the spares in use, with 60 um around them.
+margin = int(60.0 / layout.dbu)
 view.zoom_box(db.DBox(extent.enlarged(margin, margin).to_dtype(layout.dbu)))
 view.save_image(zoom_path, 1600, 1080)
 print(f"eco_png: wrote {png_path} and {zoom_path}, {counts['wire']} wire shapes and {counts['spare']} spares marked")
