@@ -1,4 +1,5 @@
 import hashlib
+import os
 import struct
 import sys
 from pathlib import Path
@@ -30,11 +31,19 @@ def checksum(path):
     return hashlib.sha256(data).hexdigest()
 
 
+def cpu_model():
+    # The record names the host, so that a rebuild on another machine is recognised as one.
+    for line in Path("/proc/cpuinfo").read_text().splitlines():
+        if line.startswith("model name"):
+            return line.split(":", 1)[1].strip()
+    raise SystemExit("checksums.py: no model name in /proc/cpuinfo")
+
+
 def main():
     if len(sys.argv) < 3:
         raise SystemExit("usage: checksums.py RECORD OUTPUT...")
     record = Path(sys.argv[1])
-    lines = []
+    lines = [f"# host: {cpu_model()}, {os.cpu_count()} logical CPUs\n"]
     for name in sys.argv[2:]:
         path = Path(name)
         value = checksum(path) if path.is_file() else "missing"
