@@ -384,6 +384,35 @@ def over_new_pin(x0, y0, x1, y1):
     return False
 
 
+def wire_patches(wire):
+    # The path iterator leaves out the router's patches (RECT records), which fill minimum
+    # area at via stacks. They are decoded here from the point and layer that precede them.
+    found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            layer = decoder.getTechVia().getTopLayer()
+        elif opcode == odb.dbWireDecoder.VIA:
+            layer = decoder.getVia().getTopLayer()
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            dx0, dy0, dx1, dy1 = (wire.getData(index + offset) for offset in range(4))
+            found.append((layer, point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1))
+        opcode = decoder.next()
+    return found
+
+
 def clock_net(net):
     if net.getSigType() == "CLOCK" or net.getNonDefaultRule() is not None:
         return True
@@ -423,6 +452,10 @@ for net in block.getNets():
                 metal2 = box.getTechLayer().getName() == "Metal2"
             if metal2 and over_new_pin(box.xMin(), box.yMin(), box.xMax(), box.yMax()):
                 blocking = True
+    for patch in wire_patches(wire):
+        shapes.append(patch)
+        if patch[0].getName() == "Metal2" and over_new_pin(*patch[1:]):
+            blocking = True
     if (blocking or net.getName() in earlier) and not clock_net(net):
         odb.dbWire_destroy(wire)
         released.append(net.getName())
