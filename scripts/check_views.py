@@ -759,10 +759,16 @@ def spares_in_use(netlist_path):
 # SIGN-OFF'S REPORTS
 def read_signoff_report(folder, odb):
     report = json.loads((folder / "report.json").read_text())
-    databases = [value for name, value in report.get("inputs", {}).items() if name.endswith(".odb")]
-    if len(databases) != 1:
-        raise ViewError(f"{folder}/report.json names {len(databases)} databases")
-    if databases[0] != digest(odb):
+    # An ECO level's report also names its frozen start database, so the final one is taken
+    # by its path.
+    databases = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".odb")}
+    if str(odb) in databases:
+        database = databases[str(odb)]
+    elif len(databases) == 1:
+        database = next(iter(databases.values()))
+    else:
+        raise ViewError(f"{folder}/report.json names {len(databases)} databases, and {odb} is not one of them")
+    if database != digest(odb):
         raise ViewError(f"sign-off's reports in {folder} are of another database than {odb}; run the sign-off command on it first")
     return report
 
