@@ -139,8 +139,8 @@ Layers
 
 New wires lie on Metal2 to Metal4 with Via1 to Via3, and reach the cell pins on Metal1 through
 Via1. The rerouted nets lose their old wires on Metal1 to Metal5. Three of the old data nets,
-a version net and a released net cross part of the die on Metal5, so Metal5 and Via4 change
-where their old wires are removed, although no new wire lies there. The router can only take
+the version nets of bits 0 to 2 and one released net cross part of the die on Metal5, so
+Metal5 and Via4 change where their old wires are removed, although no new wire lies there. The router can only take
 a net whole, so keeping those masks would need nets whose old wires avoid Metal5, and the old
 data nets of bits 17 to 19 can't be avoided. A trial with new wires allowed up to Metal5 gave
 the same mask list and the same slack (+0.148 ns against +0.150 ns).

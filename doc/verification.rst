@@ -149,6 +149,12 @@ aside in the same way in the first run and survived in the second, where that an
 finish. The first run caught 28 of 30 and the second 27 of 30, with 19 of 20 in control logic
 in both.
 
+Release 1.3 keeps release 1.2's RTL and adds its change as a patch, and its ECO level draws
+its own mutants from the patched RTL with the patched bench. In run release-1.3, release 1.2's
+level caught 27 of 30 and 19 of 20 (mutants 6, 25 and 28 and, in control logic, 104 survive),
+and the ECO level 28 of 30 and 19 of 20 (6 and 28, and 104). Run rev2-01 gave the ECO level the
+same result.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 9 25 60
