@@ -431,7 +431,7 @@ named ``+test=`` value.
      - Release 1.3 changes metal only: ID[19:16] comes from the four tie nets through four spare
        muxes, bits 31:20 read zero, and the ties give version 2. Release 1.2's RTL stays as it
        is, and the RTL change is a patch.
-     - run rev2-01: sign-off's gate-level runs on the final netlist of the 1.3 level with the
+     - run release-1.3: sign-off's gate-level runs on the final netlist of the 1.3 level with the
        patched bench (``test=jtag`` expects IDCODE 0x2000_0001 and ID 0x0002_040C), and on
        release 1.2's final netlist with its own bench (version 1)
    * - 35
@@ -443,7 +443,7 @@ named ``+test=`` value.
      - high
      - The select is ``address[5:0] == 0`` and ``address[7:6] != 01`` and DECODE, from the
        read mux's own decode nets.
-     - run rev2-01: sign-off's equivalence checks (``equiv`` against the patched RTL
+     - run release-1.3: sign-off's equivalence checks (``equiv`` against the patched RTL
        synthesized, ``rtl`` against the patched RTL) on the 1.3 level
    * - 36
      - The mask list is longer than the change needs. Metal5 and Via4 change only because whole
@@ -453,7 +453,7 @@ named ``+test=`` value.
      - None in this release. OpenROAD's router takes a net whole, and keeping the old Metal5
        segments would need wire surgery that the flow does not have. New wires are held to
        Metal4, so Metal5 and Via4 only lose shapes, and the mask list says so.
-     - run rev2-01: frozen check on the 1.3 level, layer items Via4 and Metal5
+     - run release-1.3: frozen check on the 1.3 level, layer items Via4 and Metal5
    * - 37
      - A later tie-only revision costs more masks than the specification promised (Metal1, Via1
        and Metal2). Rerouted the same way, a swap destroys the bit's whole net, which after
@@ -462,7 +462,7 @@ named ``+test=`` value.
      - The specification (section Revision field) and the integration notes (section Spare
        cells and metal-only fixes) now say that a swap reroutes the bit's whole net with the
        flow's router, and give release 1.3's mask list.
-     - run rev2-01: frozen check on the 1.3 level, whose layer items list the version nets of
+     - run release-1.3: frozen check on the 1.3 level, whose layer items list the version nets of
        bits 0 and 1 on every changed layer
    * - 38
      - The plan's net count does not add up: its groups give 26 nets and the bound was 36, so
@@ -471,7 +471,7 @@ named ``+test=`` value.
      - The plan lists the rerouted nets by name (seven tie nets, not six). The goal bounds
        ``nets_rerouted`` at the 34 rerouted nets that carry a wire, and the frozen exceptions
        name exactly those.
-     - run rev2-01: goal ``nets_rerouted`` and the frozen exceptions, each of which must match
+     - run release-1.3: goal ``nets_rerouted`` and the frozen exceptions, each of which must match
        a change
    * - 39
      - The plan claimed that hold at the four registers only gains, but the select adds new
@@ -481,7 +481,7 @@ named ``+test=`` value.
      - low
      - The plan says so, and the run record gives setup and hold at the four D pins at slow and
        fast in func, shift and mbist.
-     - run rev2-01: sign-off's timing of every mode at both corners, and the pin table of its
+     - run release-1.3: sign-off's timing of every mode at both corners, and the pin table of its
        run record
    * - 40
      - The specification and the interface specification still described release 1.2 (ID
@@ -490,7 +490,7 @@ named ``+test=`` value.
      - low
      - Both now describe release 1.3 and keep release 1.2's values as history. The patched
        bench expects version 2 and release 1.2's bench version 1.
-     - run rev2-01 and CI: sign-off's bench check on the 1.3 level
+     - run release-1.3 and CI: sign-off's bench check on the 1.3 level
    * - 41
      - Two cases the plan left open: the long version nets end at mux gates and a metal-only
        change can add no antenna diode, and a clock net covering a newly connected pin can't be
@@ -498,4 +498,4 @@ named ``+test=`` value.
      - low
      - The plan says that the script stops with an error in the second case. The first is left
        to the antenna check, and a violation would need another route, not a cell.
-     - run rev2-01: sign-off's antenna check on the 1.3 level
+     - run release-1.3: sign-off's antenna check on the 1.3 level

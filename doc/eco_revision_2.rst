@@ -151,26 +151,31 @@ TopMetal1 are those of release 1.2.
 Timing
 ------
 
-The muxes add one mux2 and the wire to the spare group to each register's D path. Figures
-from extracted parasitics of a trial of the script, at the signed-off corners:
+The muxes add one mux2 and the wire to the spare group to each register's D path. Figures of
+run release-1.3 from extracted parasitics, against release 1.2's level of the same run:
 
 ===========================================  ============  ============
 figure                                       release 1.2   release 1.3
 ===========================================  ============  ============
-setup at ``read_data_q[19]/D``, slow         +0.359 ns     +0.150 ns
-setup at ``read_data_q[17]/D``, slow         +0.736 ns     +0.422 ns
-setup at ``read_data_q[16]/D``, slow         +0.738 ns     +0.353 ns
-setup at ``read_data_q[18]/D``, slow         +0.840 ns     +0.329 ns
-worst setup, slow                            +0.170 ns     +0.150 ns
-worst hold, fast                             +0.030 ns     +0.031 ns
+setup at ``read_data_q[19]/D``, slow         +0.359 ns     +0.149 ns
+setup at ``read_data_q[17]/D``, slow         +0.736 ns     +0.407 ns
+setup at ``read_data_q[16]/D``, slow         +0.738 ns     +0.318 ns
+setup at ``read_data_q[18]/D``, slow         +0.840 ns     +0.350 ns
+hold at those four pins, slow (worst)        +0.774 ns     +1.109 ns
+hold at those four pins, fast (worst)        +0.275 ns     +0.404 ns
+worst setup, func and mbist, slow            +0.170 ns     +0.149 ns
+worst setup, shift, slow                     +0.170 ns     +0.170 ns
+worst hold, fast                             +0.031 ns     +0.031 ns
 slew, capacitance and fanout violations      0             0
 ===========================================  ============  ============
+
+The pin figures are the same in func, shift and mbist, apart from shift's setup, which has
+40 ns to spare at these pins.
 
 ``header_q`` and ``state_q`` load on the edge that enters DECODE, so the select is a
 one-cycle path from those registers, and it reaches the muxes with about 2.5 ns to spare. The
 tie nets are constant and carry no timing. The change also adds hold paths into the four D
-pins through the select, so hold at those pins is reported at both corners in every mode in
-the run record of the change.
+pins through the select, and hold at those pins is given above at both corners.
 
 Later revisions
 ---------------

@@ -273,6 +273,35 @@ macros) with its utilization, or the routed cell area.
      - 0
      - 0 (kit deck), 0 router violations
      - 559,949 um2 of cells (sign-off), 543,599 um2 of logic cells
+   * - `rev2-01 <rev2-01.rst>`_
+     - release 1.3's metal change on trunk-09's final database, ECO level only, full sign-off
+       (SIGNOFF FAIL: three Metal3 shorts and six Metal2 spacing faults against held nets'
+       patches; fixed in 0cfc413)
+     - +0.111, func, slow, extracted
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 6 (kit deck, M2.b), 0 router violations
+     - 559,949 um2 of cells, no cell added, moved or resized
+   * - rev2-02
+     - the same level again with the fix, from trunk-09's final database, compared with
+       release-1.3's record (SIGNOFF PASS, lock and record 27 of 27 passing); stage checksums
+       equal release-1.3's ECO level
+     - +0.149, func, slow, extracted
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations
+     - 559,949 um2 of cells
+   * - `release-1.3 <release-1.3.rst>`_
+     - release run of 56769e5 from a clean clone and an empty build folder, both levels,
+       recorded in ``signoff.csv`` (SIGNOFF PASS on each); release 1.3
+     - +0.149 / +0.170 (shift), func, slow, extracted; release 1.2's level +0.170
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations, on both levels
+     - 559,949 um2 of cells on both levels, 34 nets rerouted
    * - `tap-fence <tap-fence.rst>`_
      - global placement, failed
      - none
@@ -288,7 +317,8 @@ TopMetal1 straps and edge bars red outlines, pins black).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. The sign-off command
 writes it when it runs with ``--record`` (``make signoff SIGNOFF_RECORD=--record``), and its
-record check compares later runs with it. The present file comes from run trunk-09, and the
-release run of 1.2 (release-1.2b) is compared with it. The records of runs trunk-05 and
+record check compares later runs with it. The rows of ``saffron_dbg`` and ``saffron_dbg_eco``
+come from run release-1.3, whose release 1.2 level recorded the same figures as run trunk-09,
+the record that release 1.2's release run (release-1.2b) was compared with. The records of runs trunk-05 and
 tree-01, which the first cut of 1.2 and release 1.1 were compared with, are in the history of
 the file.

@@ -9,24 +9,27 @@ JTAG and the CPU through a mailbox window on its own bus.
 
 <img src="runs/backend_routed.png" width="480" alt="routed layout">
 
-The picture is the routed design of release 1.2 (run trunk-09, whose database the release run
-rebuilt bit for bit): the SRAM band in the north, the logic south of it, the TAP at the north
-end of the central channel. White boxes mark the 70 spare cell groups and green boxes the four
-revision tie pairs. `runs/clock_tree.png` draws the two clock trees.
+The picture is the routed design of release 1.2 (run trunk-09), whose cells, placement and
+clock tree release 1.3 keeps: the SRAM band in the north, the logic south of it, the TAP at
+the north end of the central channel. White boxes mark the 70 spare cell groups and green
+boxes the four revision tie pairs. `runs/eco_revision_2.png` and `runs/eco_revision_2_zoom.png`
+draw release 1.3's change on its own database (run rev2-02, whose database is release-1.3's to the
+bit), the 34 rerouted nets in red
+and the seven spares in use in blue, and `runs/clock_tree.png` draws the two clock trees.
 
-**Status: release 1.2 (commit 4d9b2d0), signed off, every release target met.** Run trunk-09
-took release 1.2 through the whole flow and gave SIGNOFF PASS, with its record in
-`runs/signoff.csv` (`runs/trunk-09.rst`). A clean clone built the same commits from an empty
-build folder, and every one of its 24 stage outputs, the GDS included, is byte for byte equal
-to trunk-09's. In the release run (`runs/release-1.2b.rst`) `make signoff` on the clone at
-4d9b2d0 gave SIGNOFF PASS (29 checks pass; lock, frozen, rebuilt, levels and faults not
-applicable, lock because the clone lies outside the working tree, where `signoff lock` prints
-LOCK PASS) with the record check passing 27 of 27 items and every own check passing, and
-`signoff run --release` gave SIGNOFF PASS as well. The delay cells
-(249 against 300) and the logic cell area (543,599 against 547,457 um2), which an earlier cut
-of 1.2 at 13fdfec missed (run release-1.2), are met after three attempts each. Idle power is
-back under release 1.0's (1.85 mW) and watch-only is at 36.9% of full load. CI passed on a
-fresh clone of 4d9b2d0 with an empty home folder in 9.4 minutes.
+**Status: release 1.3 (commit 56769e5), signed off.** Release 1.3 is release 1.2 with
+one metal-only change: the ID register reads its version from the same four tie nets as IDCODE,
+and the version is 2 (IDCODE 0x2000_0001, ID 0x0002_040C). The change is a script on the
+rebuilt final database of 1.2, with its RTL and bench change as a patch in `eco/`, and it has
+its own sign-off configuration with a `[frozen]` table (Saffron-DBG release 1.3 metal change).
+On a clean clone built from an empty folder (run release-1.3), `make signoff` rebuilt release
+1.2's level, whose 24 stage checksums equal release-1.2b's, and gave SIGNOFF PASS on both
+levels with every own check passing on each: no cell added, removed, moved or resized, 34 nets
+rerouted, seven spares used, setup +0.149 ns and hold +0.031 ns. `signoff run --release` then gave SIGNOFF PASS on both
+levels, each with the record check passing 27 of 27 against the run's own committed record
+(`runs/release-1.3.rst`). LOCK PASS holds in the working tree, where run rev2-02 built the ECO
+level again with the same stage checksums and gave SIGNOFF PASS with the lock and record
+checks passing. CI passed on a fresh clone of 56769e5 with an empty home folder in 13.4 minutes.
 
 ## Releases
 
@@ -34,14 +37,39 @@ Releases are named by commit. The repository holds no tags.
 
 | version | commit | run record | verdict | open at release |
 |---|---|---|---|---|
+| 1.3 | 56769e5 | `runs/release-1.3.rst` (first run of the change: `runs/rev2-01.rst`) | SIGNOFF PASS on release 1.2's level and on the ECO level, every own check passing on each, `--release` passing on each, record 27 of 27; masks Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 | `mbist_word`; mutant survivors 6, 25, 28 and 104 (1.2 level), 6, 28 and 104 (ECO level); ECO start -0.228 ns of the 1.2 level (closed by its ECO); Metal5 and Via4 in the mask list only because the router reroutes nets whole (review row 36) |
 | 1.2 | 4d9b2d0 | `runs/release-1.2b.rst` (record of `runs/trunk-09.rst`) | SIGNOFF PASS, record 27 of 27 against trunk-09, every own check passing, `--release` passing | `mbist_word`; five mutant survivors; ECO start -0.228 ns (closed by the ECO) |
 | 1.2, first cut | 13fdfec | `runs/release-1.2.rst` (record of `runs/trunk-05.rst`) | SIGNOFF PASS, record 27 of 27 against trunk-05, every own check passing (clock tree report PENDING on the delay cells), `--release` passing | delay cells 369 against 300 and logic area 556,660 against 547,457 um2; `mbist_word`; four mutant survivors |
 | 1.1 | 5b3ee06 | `runs/release-1.1.rst` (record of `runs/tree-01.rst`) | SIGNOFF PASS, record 27 of 27 against tree-01, every own check passing, `--release` passing | `mbist_word`; three mutant survivors; idle 3.10 mW and watch-only 39.8%; banks clocked in shift |
 | 1.0 | ef4f776 | `runs/release-1.0.rst` | SIGNOFF PASS, every own check passing, `--release` passing | `mbist_word`; far leaf placement of the tree step (review row 19); a port register 3 ps inside its window in shift; clock skew of 2.7 ns paid for with 1,370 delay cells; three mutant survivors |
 
-Releases 1.0 and 1.1 and the first cut of 1.2 stay buildable from their commits. Release 1.0
+Releases 1.0 and 1.1 and the first cut of 1.2 stay buildable from their commits, and release
+1.2 is also rebuilt, bit for bit, as the first level of release 1.3. Release 1.0
 cannot be rebuilt bit for bit, because its global placement depended on object addresses
 (below).
+
+## What changed in release 1.3
+
+Metal only, on release 1.2's routed database, which `make` rebuilds from 1.2's unchanged RTL
+and scripts (Saffron-DBG release 1.3 metal change):
+
+- ID[19:16] (register 0x00) reads the four tie nets of the TAP's version field through four
+  spare mux2 cells in front of `u_config.read_data_q[19:16]`, selected in state DECODE for
+  the addresses that read the ID value (0x00, 0x80 and 0xC0). The select taps three decode nets
+  that the read mux already has, through a spare nand2, nor2 and buf_4. Bits 31:20 read zero.
+- The tie pairs of version bits 0 and 1 are swapped, so the version is 2 in IDCODE and ID alike.
+  A later revision changes the tie pairs alone.
+- The script routes only the changed nets while every other net is held as fixed shapes, with
+  the router's own patches. Nine nets that covered a newly connected pin, or met the change in a
+  violation, are rerouted too: 34 nets in all, and the frozen check proves that no other wire
+  changed on the mask layers.
+- The RTL, model and bench change is `eco/revision_2.patch`, which make applies to a copy, and
+  `signoff/saffron_dbg_eco.toml` signs the level off with the same limits, a `[frozen]` table
+  and goals of no cell added, removed, moved or resized and at most 34 nets rerouted.
+- The bench gained two cases in `test=halt`: the event masks cleared in the cycle after an
+  event (mutant 1 is now caught) and `STATUS.FLAG` set through matrix output 7 with no packet
+  in flight (review row 21).
+- Review rows 34 to 41: the ID finding and the one-reviewer review of the change's plan.
 
 ## What changed in release 1.2
 
@@ -72,8 +100,27 @@ cannot be rebuilt bit for bit, because its global placement depended on object a
 
 ## Targets
 
-Figures of run trunk-09 at commit ee51baa, equal to the release run's (every stage's checksum
-agrees), unless the row says otherwise.
+Release 1.3's own targets are those of the change, on top of every limit of the
+specification, which the ECO level is held to as release 1.2's level is. Figures of run
+release-1.3, against release 1.2's level of the same run.
+
+| target | limit | release 1.3 (ECO level) | release 1.2 level |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | none |
+| nets rerouted | 34 at most, the plan's count | 34 | none |
+| base layers, placement, clock tree, pins, pin order, outline, ports | unchanged | unchanged (frozen check, 17 of 17) | none |
+| masks that change | as few as the change needs, never TopMetal1 | Metal1 to Metal5, Via1 to Via4 (Metal5 and Via4 only lose old wires) | none |
+| IDCODE and ID on the final netlist | the version of the ties | 0x2000_0001 and 0x0002_040C (gate-level runs) | 0x1000_0001 and 0x0001_040C |
+| setup, slow, extracted, 5% OCV | 0 ns slack | +0.149 ns (func, mbist), +0.170 ns (shift) | +0.170 ns |
+| setup at `read_data_q[19:16]/D`, slow | 0 ns slack | +0.149, +0.350, +0.407, +0.318 ns (bits 19 to 16) | +0.359, +0.840, +0.736, +0.738 ns |
+| hold, slow, typical and fast | 0 ns slack | +0.031 ns at fast | +0.031 ns |
+| standard-cell power, full load, watch-only, idle (own power script) | idle 2.14 mW, watch-only 38% | 24.148, 8.913 (36.9%), 1.852 mW | 24.145, 8.911 (36.9%), 1.851 mW |
+| spares | 2% idle, 150 um reach | 7 in use, 973 idle (3.29% of the logic cells) | 980 idle |
+| every other sign-off check and own check | pass | pass | pass |
+
+The table below gives release 1.2's level, which release 1.3 keeps. Figures of run trunk-09 at
+commit ee51baa, equal to the release runs' (every stage's checksum agrees), unless the row says
+otherwise.
 
 | target | limit | release 1.2 | release 1.1 |
 |---|---|---|---|
@@ -117,35 +164,32 @@ workload.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface specification and the review table (rows 25 to 33
-from the one-reviewer review of the release 1.2 plan); the RTL of every unit at full size, with
-the trunk gates, the revision tie pairs and the banks quiet in test mode; the testbench and
-reference model with coverage, mutants and the SRAM enable check; the MBIST fault-injection
-test with the `A_BIST_EN` guard assertion; the flow from synthesis to GDS with balanced clock
-trees, spare cells and decap, timed on sign-off's parasitics and Liberty, with `make signoff`
-running the sign-off command and the own checks; every sign-off check in every mode; the
-hand-off views with the spare map, and their check; the own scan (banks quiet in shift), X,
-gating, workload power, clock tree, clock slew, spare and TopMetal2 checks; releases 1.0, 1.1
-and 1.2. In release 1.2 idle power is back under release 1.0's (1.85 against 2.14 mW),
-watch-only is at 36.9% of full load, the delay cells (249) and the logic cell area (543,599
-um2) are within their targets, and review row 24 is closed.
+Closed: the specification, the interface specification and the review table (rows 34 to 41
+from release 1.3: the ID finding and the one-reviewer review of the change's plan); the RTL of
+every unit at full size; the testbench and reference model with coverage, mutants and the SRAM
+enable check; the MBIST fault-injection test; the flow from synthesis to GDS, rebuilt bit for
+bit from release 1.2's commit files; the metal-only change of release 1.3 as a script on that
+database, with its patch, its own sign-off configuration, its frozen check and goals, and every
+own check run on it; the hand-off views of both levels; releases 1.0, 1.1, 1.2 and 1.3. In
+release 1.3 the ID register and IDCODE read the same tie nets, the bench catches mutant 1, and
+review row 21 has its case.
 
 Open:
 - MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
-  apart, after three different attempts (MBIST coverage notes), row `mbist_word`.
-- Mutants 1, 6, 25 and 28 (all modules) and 104 (control) survive both runs of the release.
-  Mutant 1 (the trigger root gate's hold term inverted) shows a gap in the
-  bench: no case clears the event masks in the cycle after an event. The bench is locked for
-  this release, so no test was added. All are listed with their reasons in the verification
-  notes.
-- No bench case sets `STATUS.FLAG` through matrix output 7 while no packet is in flight (review
-  row 21).
-- The routed database enters the ECO at -0.228 ns, against +0.050 ns in the first cut of 1.2
-  (release 1.1: -0.780 ns). The area recovery at global routing downsized buffers on the nets
-  to the bank address pins, which the global-route estimate reads at about half their
-  extracted load, and the same estimate left two of those nets over their capacitance limit
-  once routed. The ECO closes both (setup +0.170 ns at sign-off), but the estimate of these
-  nets stays low (`runs/trunk-09.rst`).
+  apart, after three different attempts (MBIST coverage notes), row `mbist_word` of both levels.
+- Mutants 6, 25 and 28 (all modules) and 104 (control) survive on release 1.2's level, and 6,
+  28 and 104 on the ECO level, all with their reasons in the verification notes. Mutant 25 is
+  caught or set aside by chance from run to run.
+- The routed database of release 1.2 enters its ECO at -0.228 ns, because the global-route
+  estimate reads the nets to the bank address pins at about half their extracted load. The ECO
+  closes it (setup +0.170 ns), and the database is frozen for release 1.3, so it stays as it is
+  (`runs/trunk-09.rst`).
+- Metal5 and Via4 are in release 1.3's mask list although no new wire lies on them. The router
+  reroutes a net whole, and seven of the rerouted nets crossed part of the die on Metal5 (review
+  row 36). A later tie-only revision reroutes its version nets whole in the same way, so it costs
+  more than the Metal1, Via1 and Metal2 that a landing change at the pair would (row 37).
+- The integration notes' procedure for a spare flop has not been run: release 1.3 uses spare
+  logic cells only.
 
 ## Results and the machine
 
@@ -168,6 +212,12 @@ signoff` ends with `make checksums`, which writes a checksum of every stage's ou
 compared stage by stage. The other machine's CPU is unknown, and AVX-512 could not be tried
 here.
 
+Release 1.3's run (release-1.3) ran on a clean clone with an empty build folder on a machine
+whose stage checksum lists name its CPU as AMD EPYC with 15 logical CPUs. Every one of the 24
+stage outputs of release 1.2's level equals release-1.2b's, and the ECO level's stage outputs
+(`build/eco/checksums.txt`) are listed in the run record, so that a rebuild on another machine
+can be compared stage by stage and recognised as one.
+
 ## Building and testing
 
 The project needs the `signoff` command installed on the machine, with Yosys (with read_slang),
@@ -175,21 +225,29 @@ OpenROAD, Verilator, Icarus Verilog 13 and the IHP SG13G2 PDK in `$PDK_ROOT`. `b
 every result and is not committed.
 
 ```
-make ci          # the test command: sign-off's lock, design, bench, coverage and mutants checks,
+make ci          # the test command: sign-off's lock, design, bench, coverage and mutants checks and
+                 # the bench of release 1.3's patched copy,
                  # the MBIST fault-injection test, and the flow through global placement
 make             # synthesis to placement, reports, the layout picture and the floorplan check
 make signoff     # every stage to the GDS, the hand-off views, the sign-off command and the
                  # project's own checks; SIGNOFF_RECORD=--record renews runs/signoff.csv
 make handoff     # every hand-off view from the final database, then the view check against
                  # sign-off's reports of it (after make signoff)
+make eco-signoff # release 1.3's level alone: the patched copy, its synthesis, the change script
+                 # on release 1.2's final database, its final stage, views, sign-off and own checks
+make eco-bench   # sign-off's design and bench checks on the patched copy (part of make ci)
 ```
+
+`make signoff` runs release 1.2's level and then release 1.3's. Each level's hand-off views
+lie in `build/views` and `build/eco/views`; release 1.3's are the hand-off of the release.
 
 `make checksums` writes a checksum of every stage's output, and `make runs/clock_tree.png`
 draws the clock trees, both from the build folder.
 
-`.ci/run` installs what is missing and runs `make ci`. On a fresh clone of 4d9b2d0, with an
-empty home folder and the locked bench, it passed in 9.4 minutes, while the release run's
-flow ran on the same machine.
+`.ci/run` installs what is missing and runs `make ci`, which also applies the `eco/` patch to
+a copy and runs the bench of release 1.3's level beside release 1.2's. On a fresh clone of
+56769e5, with an empty home folder, it passed in 13.4 minutes, while both `--release` runs of
+the release ran on the same machine.
 
 ## Documents
 
@@ -197,6 +255,7 @@ flow ran on the same machine.
 - `doc/interface.rst`: what is seen at the ports and registers.
 - `doc/integration.rst`: integration notes.
 - `doc/design_review.rst`: the review table.
+- `doc/eco_revision_2.rst`: release 1.3's metal change, its plan and figures.
 - `doc/mbist.rst`: MBIST coverage.
 - `doc/verification.rst`: the testbench's runs and the mutants that survive, with the reasons.
 - `doc/signoff_scripts.rst`: the project's own sign-off scripts.
