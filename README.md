@@ -13,23 +13,24 @@ The picture is the routed design of release 1.2 (run trunk-09), whose cells, pla
 clock tree release 1.3 keeps: the SRAM band in the north, the logic south of it, the TAP at
 the north end of the central channel. White boxes mark the 70 spare cell groups and green
 boxes the four revision tie pairs. `runs/eco_revision_2.png` and `runs/eco_revision_2_zoom.png`
-draw release 1.3's change on its own database (run rev2-02, whose database is release-1.3's to the
-bit), the 34 rerouted nets in red
-and the seven spares in use in blue, and `runs/clock_tree.png` draws the two clock trees.
+draw release 1.3's change on its own database (run rev2-02, whose database is release-1.3's to
+the bit), the 34 rerouted nets in red and the seven spares in use in blue, and
+`runs/clock_tree.png` draws the two clock trees.
 
-**Status: release 1.3 (commit 56769e5), signed off.** Release 1.3 is release 1.2 with
-one metal-only change: the ID register reads its version from the same four tie nets as IDCODE,
-and the version is 2 (IDCODE 0x2000_0001, ID 0x0002_040C). The change is a script on the
-rebuilt final database of 1.2, with its RTL and bench change as a patch in `eco/`, and it has
-its own sign-off configuration with a `[frozen]` table (Saffron-DBG release 1.3 metal change).
-On a clean clone built from an empty folder (run release-1.3), `make signoff` rebuilt release
-1.2's level, whose 24 stage checksums equal release-1.2b's, and gave SIGNOFF PASS on both
-levels with every own check passing on each: no cell added, removed, moved or resized, 34 nets
-rerouted, seven spares used, setup +0.149 ns and hold +0.031 ns. `signoff run --release` then gave SIGNOFF PASS on both
-levels, each with the record check passing 27 of 27 against the run's own committed record
-(`runs/release-1.3.rst`). LOCK PASS holds in the working tree, where run rev2-02 built the ECO
-level again with the same stage checksums and gave SIGNOFF PASS with the lock and record
-checks passing. CI passed on a fresh clone of 56769e5 with an empty home folder in 13.4 minutes.
+**Status: release 1.3 (commit 56769e5), signed off.** Release 1.3 is release 1.2 with one
+metal-only change: the ID register reads its version from the same four tie nets as IDCODE, and
+the version is 2 (IDCODE 0x2000_0001, ID 0x0002_040C). The change is a script on the rebuilt
+final database of 1.2, with its RTL and bench change as a patch in `eco/`, and it has its own
+sign-off configuration with a `[frozen]` table (Saffron-DBG release 1.3 metal change). On a
+clean clone built from an empty folder (run release-1.3), `make signoff` rebuilt release 1.2's
+level, whose 24 stage checksums equal release-1.2b's, and gave SIGNOFF PASS on both levels with
+every own check passing on each: no cell added, removed, moved or resized, 34 nets rerouted,
+seven spares used, setup +0.149 ns and hold +0.031 ns. `signoff run --release` then gave
+SIGNOFF PASS on both levels, each with the record check passing 27 of 27 against the run's own
+committed record (`runs/release-1.3.rst`). LOCK PASS holds in the working tree, where run
+rev2-02 built the ECO level again with the same stage checksums and gave SIGNOFF PASS with the
+lock and record checks passing. CI passed on a fresh clone of 56769e5 with an empty home folder
+in 13.4 minutes.
 
 ## Releases
 
