@@ -117,7 +117,9 @@ session that edits the netlist, with everything else held:
 1. The wires of the changed nets are destroyed.
 2. Every other signal and clock net is made special, its wire shapes become fixed special
    shapes of the same net, its own wire is detached, and its global routing guides are
-   dropped (the router stops on old guides above its top layer).
+   dropped (the router stops on old guides above its top layer). The shapes include the
+   router's minimum-area patches, which OpenDB's wire path iterator leaves out, so they are
+   decoded from the wire's RECT records (run rev2-01 routed over them).
 3. A net whose Metal2 lies over a pin that the edit connects anew is released instead, since
    it leaves the pin no access point. Clock nets are never released.
 4. Global routing and detailed routing run on the changed and released nets alone, between
