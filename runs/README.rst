@@ -285,7 +285,8 @@ macros) with its utilization, or the routed cell area.
      - 559,949 um2 of cells, no cell added, moved or resized
    * - rev2-02
      - the same level again with the fix, from trunk-09's final database, compared with
-       release-1.3's record (SIGNOFF PASS, lock and record 27 of 27 passing); stage checksums
+       release-1.3's record (SIGNOFF PASS, lock and record 27 of 27 passing, every own check
+       passing); stage checksums
        equal release-1.3's ECO level
      - +0.149, func, slow, extracted
      - 0

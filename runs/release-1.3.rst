@@ -60,7 +60,7 @@ Verdicts
 The record compared here is this run's own, so it shows the build repeatable rather than
 independent. Run rev2-02, in the working tree where ``signoff lock`` prints LOCK PASS, built the
 ECO level again from trunk-09's final database and gave SIGNOFF PASS with 31 checks passing,
-the lock and the record check (27 of 27) among them.
+the lock and the record check (27 of 27) among them, and every own check passed on it.
 
 Release 1.2's level rebuilt
 ---------------------------
