@@ -18,9 +18,16 @@ MODES := func shift mbist
 CORNERS := slow fast
 SDC_FILES := $(wildcard constraints/*.sdc)
 STAMP = $(PYTHON) flow/stamp.py
-FLOW_COMMON := flow/common.tcl flow/config.tcl@DESIGN flow/config.tcl@LIBRARIES =$(PDK_ROOT)
 
-export FLOW_DIR RTL_FILES
+# LEVEL
+# A derivative level runs this Makefile with LEVEL_CONFIG naming its own settings file, whose
+# sections override those of flow/config.tcl and are stamped with them.
+LEVEL_CONFIG :=
+config = flow/config.tcl@$(1) $(if $(LEVEL_CONFIG),$(LEVEL_CONFIG)@$(1))
+FLOW_LEVEL_CONFIG := $(LEVEL_CONFIG)
+FLOW_COMMON := flow/common.tcl $(call config,DESIGN) $(call config,LIBRARIES) =$(PDK_ROOT)
+
+export FLOW_DIR RTL_FILES FLOW_LEVEL_CONFIG
 
 .PHONY: all synth floorplan scan pdn place reports image check-floorplan ci-flow ci-place signoff-early clean-flow FORCE
 
@@ -33,7 +40,7 @@ $(LOGS) $(STAMPS):
 synth: $(FLOW_DIR)/synth.v
 
 $(STAMPS)/synth.sha: FORCE | $(STAMPS)
-	$(STAMP) $@ design.json $(RTL_FILES) =$(RTL_FILES) flow/synth.tcl flow/config.tcl@DESIGN flow/config.tcl@LIBRARIES flow/config.tcl@SYNTHESIS =$(PDK_ROOT)
+	$(STAMP) $@ design.json $(RTL_FILES) =$(RTL_FILES) flow/synth.tcl $(call config,DESIGN) $(call config,LIBRARIES) $(call config,SYNTHESIS) =$(PDK_ROOT)
 
 $(FLOW_DIR)/synth.v: $(STAMPS)/synth.sha | $(LOGS)
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log
@@ -43,7 +50,7 @@ $(FLOW_DIR)/synth.v: $(STAMPS)/synth.sha | $(LOGS)
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 $(STAMPS)/floorplan.sha: $(FLOW_DIR)/synth.v FORCE
-	$(STAMP) $@ $< flow/floorplan.tcl $(FLOW_COMMON) flow/config.tcl@FLOORPLAN flow/config.tcl@PINS $(SDC_FILES)
+	$(STAMP) $@ $< flow/floorplan.tcl $(FLOW_COMMON) $(call config,FLOORPLAN) $(call config,PINS) $(call config,POWER\ GRID) $(SDC_FILES)
 
 $(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log
@@ -52,7 +59,7 @@ $(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 scan: $(FLOW_DIR)/scan.odb
 
 $(STAMPS)/scan.sha: $(FLOW_DIR)/floorplan.odb FORCE
-	$(STAMP) $@ $< flow/scan.tcl $(FLOW_COMMON) flow/config.tcl@SCAN
+	$(STAMP) $@ $< flow/scan.tcl $(FLOW_COMMON) $(call config,SCAN)
 
 $(FLOW_DIR)/scan.odb: $(STAMPS)/scan.sha
 	$(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log
@@ -61,7 +68,7 @@ $(FLOW_DIR)/scan.odb: $(STAMPS)/scan.sha
 pdn: $(FLOW_DIR)/pdn.odb
 
 $(STAMPS)/pdn.sha: $(FLOW_DIR)/scan.odb FORCE
-	$(STAMP) $@ $< flow/pdn.tcl $(FLOW_COMMON) flow/config.tcl@POWER\ GRID
+	$(STAMP) $@ $< flow/pdn.tcl $(FLOW_COMMON) $(call config,POWER\ GRID)
 
 $(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.sha
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log
@@ -70,19 +77,19 @@ $(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.sha
 place: $(FLOW_DIR)/placed.odb
 
 $(STAMPS)/place_global.sha: $(FLOW_DIR)/pdn.odb FORCE
-	$(STAMP) $@ $< flow/place_global.tcl $(FLOW_COMMON) flow/config.tcl@PLACEMENT $(SDC_FILES)
+	$(STAMP) $@ $< flow/place_global.tcl $(FLOW_COMMON) $(call config,PLACEMENT) $(SDC_FILES)
 
 $(FLOW_DIR)/place_global.odb: $(STAMPS)/place_global.sha
 	$(OPENROAD) flow/place_global.tcl > $(LOGS)/place_global.log
 
 $(STAMPS)/spares.sha: $(FLOW_DIR)/place_global.odb FORCE
-	$(STAMP) $@ $< flow/spares.tcl $(FLOW_COMMON) flow/config.tcl@SPARES
+	$(STAMP) $@ $< flow/spares.tcl $(FLOW_COMMON) $(call config,SPARES)
 
 $(FLOW_DIR)/spares.odb: $(STAMPS)/spares.sha
 	$(OPENROAD) flow/spares.tcl > $(LOGS)/spares.log
 
 $(STAMPS)/place_repair.sha: $(FLOW_DIR)/spares.odb FORCE
-	$(STAMP) $@ $< flow/place_repair.tcl $(FLOW_COMMON) $(SDC_FILES)
+	$(STAMP) $@ $< flow/place_repair.tcl $(FLOW_COMMON) $(call config,PLACEMENT) $(SDC_FILES)
 
 $(FLOW_DIR)/place_repair.odb: $(STAMPS)/place_repair.sha
 	$(OPENROAD) flow/place_repair.tcl > $(LOGS)/place_repair.log
@@ -94,7 +101,7 @@ $(FLOW_DIR)/place_detail.odb: $(STAMPS)/place_detail.sha
 	$(OPENROAD) flow/place_detail.tcl > $(LOGS)/place_detail.log
 
 $(STAMPS)/placed.sha: $(FLOW_DIR)/place_detail.odb FORCE
-	$(STAMP) $@ $< flow/place_timing.tcl $(FLOW_COMMON) flow/config.tcl@PLACEMENT $(SDC_FILES)
+	$(STAMP) $@ $< flow/place_timing.tcl $(FLOW_COMMON) $(call config,PLACEMENT) $(SDC_FILES)
 
 $(FLOW_DIR)/placed.odb: $(STAMPS)/placed.sha
 	$(OPENROAD) flow/place_timing.tcl > $(LOGS)/place_timing.log
@@ -109,15 +116,21 @@ $(FLOW_DIR)/reports/place_%.txt: $(FLOW_DIR)/placed.odb flow/report_place.tcl $(
 	REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) flow/report_place.tcl > $(LOGS)/report_$*.log
 
-image: runs/placed.png
+PLACED_IMAGE := runs/placed.png
 
-runs/placed.png: $(FLOW_DIR)/placed.odb flow/image.tcl flow/layout_image.py
+image: $(PLACED_IMAGE)
+
+$(PLACED_IMAGE): $(FLOW_DIR)/placed.odb flow/image.tcl flow/layout_image.py
 	$(OPENROAD) flow/image.tcl > $(LOGS)/image.log
 	$(KLAYOUT_PYTHON) flow/layout_image.py $(FLOW_DIR)/placed_boxes.txt $(FLOW_DIR)/placed_boxes.gds $@
 
 # CHECKS
+FLOORPLAN_CHECK = $(OPENROAD) -python scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.odb \
+  --config flow/config.tcl $(if $(LEVEL_CONFIG),--config $(LEVEL_CONFIG)) --signoff $(SIGNOFF_CONFIG) \
+  --taps $(FLOW_DIR)/power_taps.txt
+
 check-floorplan: $(FLOW_DIR)/placed.odb
-	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.odb --placed $< --config flow/config.tcl
+	$(FLOORPLAN_CHECK) --placed $<
 
 # STAGE CHECKSUMS
 # A database written twice from one state is the same byte for byte, so two machines' runs
@@ -144,13 +157,13 @@ ci-flow: $(FLOW_DIR)/place_global.odb
 	  CHECK_MODE=$$mode CHECK_STAGE=place_global $(OPENROAD) flow/check_place.tcl > $(LOGS)/check_place_$$mode.log || { tail -n 30 $(LOGS)/check_place_$$mode.log; exit 1; }; \
 	  tail -n 1 $(LOGS)/check_place_$$mode.log; \
 	done
-	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(FLOW_DIR)/floorplan.odb --placed $< --config flow/config.tcl
-	$(SIGNOFF) run signoff/saffron_dbg.toml --early $< --out $(FLOW_DIR)/signoff_early_global
+	$(FLOORPLAN_CHECK) --placed $<
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/signoff_early_global
 
 ci-place: ci-flow
 
 signoff-early: $(FLOW_DIR)/placed.odb
-	$(SIGNOFF) run signoff/saffron_dbg.toml --early $< --out $(FLOW_DIR)/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/signoff_early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/synth.v $(STAMPS) $(FLOW_DIR)/reports
@@ -160,3 +173,4 @@ include flow/backend.mk
 include verify.mk
 include flow/views.mk
 include eco/eco.mk
+include flow/compact.mk

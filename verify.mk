@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/saffron_dbg.toml
 SIGNOFF_OUT := build/signoff
 SYSTEM_PYTHON := /usr/bin/python3
 
-.PHONY: ci bench mbist-test signoff
+.PHONY: ci ci-bench bench mbist-test signoff level-signoff
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/bench
@@ -11,19 +11,26 @@ bench:
 mbist-test:
 	$(SYSTEM_PYTHON) tests/mbist/run.py --jobs 4
 
-ci: bench eco-bench mbist-test ci-flow
+# The three parts run side by side, each part's output kept together.
+ci:
+	$(MAKE) -j 3 -k --output-sync=recurse ci-bench ci-flow compact-ci-flow
+
+ci-bench: bench eco-bench mbist-test
 
 # FULL SIGN-OFF
 # Rebuilds every level from the RTL to the GDS, runs the sign-off command, then the project's
 # own checks on the final netlist. Each own check runs even when an earlier one fails. The
 # ECO level of release 1.3 (eco/eco.mk) follows release 1.2's, and also runs alone as
-# make eco-signoff.
+# make eco-signoff. The compact level (flow/compact.mk) is built beside them.
 FINAL_NETLIST := $(BACKEND_DIR)/final.v
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
 SIGNOFF_RECORD :=
 
-signoff: backend views
+signoff:
+	$(MAKE) -j 2 -k --output-sync=recurse level-signoff compact-signoff
+
+level-signoff: backend views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/saffron_dbg || status=1; \
 	$(SYSTEM_PYTHON) signoff/scripts/clock_gating.py $(FINAL_NETLIST) || status=1; \
 	$(SYSTEM_PYTHON) signoff/scripts/xprop_sim.py $(FINAL_NETLIST) || status=1; \

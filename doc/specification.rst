@@ -932,6 +932,93 @@ results.
   rest. In a trial without that margin, a resized gate next to a decap cell was pushed 153 um
   away.
 
+Compact floorplan
+-----------------
+
+Release 2.0 is a second die of the same function, the level ``saffron_dbg_compact``, in an
+outline of at most 2,050,000 um2 (85% of release 1.2's die). Its netlist is release 1.3's,
+so registers, IDCODE and bench are those of release 1.3. The level has its own settings file
+(``flow/compact.tcl``), which overrides the floorplan, placement and thread settings of the
+flow, and every stage script reads it. Figures below come from the floorplan report and from
+run compact-01, which placed the die and routed the placement globally.
+
+* Outline: at 1.5:1 the goal allows a die 1,169.0 um high. Whole rows give 309 rows
+  (1,168.02 um), and 1.5 times that is 3,650 sites (1,752.00 um). With release 1.2's margins
+  the core is 1,731.84 x 1,145.34 um (1.512:1), and the frozen netlist's 360,844 um2 of cells
+  and the banks start at 66.4% of it.
+
+  ========  ===============  ===============  ==============
+  outline   width            height           area
+  ========  ===============  ===============  ==============
+  core      1,731.84 um      1,145.34 um      1,983,546 um2
+  die       1,752.00 um      1,168.02 um      2,046,371 um2
+  ========  ===============  ===============  ==============
+
+* Bank columns: four columns across take 4 x 416.64 um and two 20 um gaps, which leaves
+  25.3 um for a central channel. The 210 nets into the upper banks need about 115 um at the
+  60% fill that release 1.2's channel was held to, so at most three columns fit across.
+  Three columns and one gap leave 461.9 um, and the central channel becomes the logic column.
+* Bank rows: twelve banks in three columns make four rows, 765.4 um of banks. With a channel
+  below each R0 row the band would be about 1,005 um high and leave 140 um south of it for
+  capture, the comparators and the bus pins. The rows are paired instead: an R0 row over an MX
+  row face their pins into one shared channel, and the pairs stand back to back. Two channels
+  of 65.7 um and a 9.0 um gap (the row grid rounds the 64.26 and 7.56 um settings up) make a
+  907.2 um band and leave 228 um of rows south of it.
+* Data flow: a column holds one segment, so a trace word writes the four banks of one column,
+  and each segment's enables and bank clock gate serve one column. A row holds one bank index,
+  so bit slice k of the trace word runs along one channel to the three banks of row k. Rows 0
+  and 1 (slices 0 and 1) share the upper channel, rows 2 and 3 the lower one. Segments 0 and 1
+  are west of the logic column and segment 2 east of it.
+* Row channels: each bank's ``A_DOUT`` registers sit in the two rows beyond its halo, and its
+  input drivers in the next two (rows 3 and 4), so the two sides of a channel take eight of
+  its twelve rows. Every read word leaves a channel at its mouth on the logic column, where
+  the readout mux and the MBIST controller sit. The west mouths carry 226 nets (the input
+  nets and read words of four banks) and the east mouths 158, against 620 tracks of Metal3
+  and Metal5 in the channel and of Metal5 over the two facing rows (less the macro grid's
+  8 um of stripes in each 22 um), at 70%. That is 36% and 26%. Global placement may fill a
+  row channel to 25%.
+* Logic column: 461.9 um between the bank columns. The 210 nets to the banks use 16% of its
+  1,347 Metal2 and Metal4 tracks. The TAP sits at its north end under the JTAG pins.
+* Logic region: the south region has 392,781 um2 of rows, the logic column 405,654 um2 and
+  the row channels 107,270 um2, 905,705 um2 in all. At placement in run compact-01 the cells
+  took 487,578 um2, 53.8% of the rows (south 55.3%, column 53.2%, channels 50.9%). Release
+  1.2's cells grew by 15% from placement to its final netlist, which here gives about
+  561,000 um2 after repair, 62% of the rows. Global placement aims at 65% and runs without
+  its routability mode, whose congestion estimate counts the tiles over the banks (48% of the
+  core here): in a first trial it inflated cells by 14% over ten rounds without nearing its
+  target, and the placement then diverged.
+* Pins: 147 on the south edge (112 bus inputs, ``mbox_hrdata``, ``halt``, ``clk_sys`` and
+  ``rst_sys_n``) along 1,752 um, the six JTAG pins on the north edge above the logic column,
+  the two freezes on the east edge and the 18 DFT ports on the west edge, both within the
+  south region's 228 um.
+* Paths: in run compact-01 the first cell of every bus input lies within 244 um of its pin
+  (release 1.2: 82 um), well inside the 3.88 ns from pin to flop. The registers of the
+  match-to-halt stages lie within 1,000 um of ``halt`` (release 1.2: 615 um), each stage with
+  a whole cycle. The longest nets run from the logic column to the far ends of the west
+  channels, about 860 um, and each bank input has its own driver there. A global route of the
+  placement had no overflow and read -1.73 ns at bank 0_0's ``A_MEN``, behind an a21oi_1 on a
+  0.34 pF net that the global-route stage's electrical repair buffers.
+* Clock trees: the die's half perimeter is 2,920 um against 3,167 um, but the pin placer put
+  ``clk_sys`` 508 um from the west corner, so the farthest bank clock pin is 1,984 um from it
+  along the axes (release 1.2: 1,845 um). The trees keep release 1.2's structure and
+  targets, and the longer reach is padded like any other branch.
+* Power grid: release 1.2's grid on the new outline, 23 pairs of TopMetal1 straps. An MX bank
+  keeps its ``VDD!`` band at its north edge, where the Metal5 VDD stripes at 157 and 179 um from
+  its south edge cross it, so the macro grid needs no change. The taps lie at 175.2, 525.6,
+  876.0, 1,226.4 and 1,576.8 um on the north and south edges, VDD three north and two south.
+  The static drop of release 1.2 was 0.30% at the peak, and the current paths here are shorter.
+* Spare cells: release 1.2's groups and reach. At the spare stage of run compact-01, 60 groups
+  (840 spare logic cells, 2.84%) reached every logic cell within 119.4 um.
+* Decap: what the free rows hold after routing with the 8-site margin beside every cell, about
+  a third of release 1.2's 0.79 nF by the area left.
+
+The outline cannot shrink much further. The width holds three bank columns and a logic
+column that takes the channel units and the encoder and packer, and the height holds the band
+and a south region for capture along the bus pins. Each 5% off the die takes about
+100,000 um2 from the 905,705 um2 of rows, which would put the cells after repair at 69%.
+Release 1.2's most crowded region finished at 53%, and routing on Metal2 to Metal5 at that
+density leaves no room for the repairs of the later stages.
+
 Budgets
 -------
 

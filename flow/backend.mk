@@ -21,7 +21,7 @@ $(BACKEND_LOGS) $(BACKEND_STAMPS):
 stitch: $(BACKEND_DIR)/scan_stitch.odb
 
 $(BACKEND_STAMPS)/scan_stitch.sha: $(FLOW_DIR)/placed.odb FORCE | $(BACKEND_STAMPS)
-	$(STAMP) $@ $< flow/scan_stitch.tcl $(BACKEND_COMMON) flow/config.tcl@SCAN $(MODE_SDC)
+	$(STAMP) $@ $< flow/scan_stitch.tcl $(BACKEND_COMMON) $(call config,SCAN) $(MODE_SDC)
 
 $(BACKEND_DIR)/scan_stitch.odb: $(BACKEND_STAMPS)/scan_stitch.sha | $(BACKEND_LOGS)
 	$(OPENROAD) flow/scan_stitch.tcl > $(BACKEND_LOGS)/scan_stitch.log
@@ -56,7 +56,7 @@ $(BACKEND_DIR)/global_route.odb: $(BACKEND_STAMPS)/global_route.sha | $(BACKEND_
 route: $(BACKEND_DIR)/route.odb
 
 $(BACKEND_STAMPS)/route.sha: $(BACKEND_DIR)/global_route.odb FORCE | $(BACKEND_STAMPS)
-	$(STAMP) $@ $< flow/route.tcl flow/antennas.tcl flow/config.tcl@DECAP $(BACKEND_COMMON) $(MODE_SDC)
+	$(STAMP) $@ $< flow/route.tcl flow/antennas.tcl $(call config,DECAP) $(BACKEND_COMMON) $(MODE_SDC)
 
 $(BACKEND_DIR)/route.odb: $(BACKEND_STAMPS)/route.sha | $(BACKEND_LOGS)
 	$(OPENROAD) flow/route.tcl > $(BACKEND_LOGS)/route.log
@@ -67,7 +67,7 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_STAMPS)/route.sha | $(BACKEND_LOGS)
 eco: $(BACKEND_DIR)/eco.odb
 
 $(BACKEND_STAMPS)/eco.sha: $(BACKEND_DIR)/route.odb FORCE | $(BACKEND_STAMPS)
-	$(STAMP) $@ $< flow/eco.tcl flow/eco_extract.tcl flow/eco_step.tcl flow/antennas.tcl flow/eco_measure.tcl flow/corner_spef.py flow/config.tcl@ECO $(BACKEND_COMMON) $(MODE_SDC)
+	$(STAMP) $@ $< flow/eco.tcl flow/eco_extract.tcl flow/eco_step.tcl flow/antennas.tcl flow/eco_measure.tcl flow/corner_spef.py $(call config,ECO) $(BACKEND_COMMON) $(MODE_SDC)
 
 $(BACKEND_DIR)/eco.odb: $(BACKEND_STAMPS)/eco.sha | $(BACKEND_LOGS)
 	$(OPENROAD) flow/eco.tcl > $(BACKEND_LOGS)/eco.log
@@ -93,7 +93,9 @@ check-clock-slew: $(BACKEND_DIR)/final.gds
 	done; exit $${status:-0}
 
 # PICTURE
-runs/backend_routed.png: $(BACKEND_DIR)/final.gds scripts/layout_png.py
+ROUTED_IMAGE := runs/backend_routed.png
+
+$(ROUTED_IMAGE): $(BACKEND_DIR)/final.gds scripts/layout_png.py
 	$(KLAYOUT_PYTHON) scripts/layout_png.py $< $@
 
 runs/clock_tree.png: $(BACKEND_DIR)/final.gds scripts/clock_tree_png.tcl scripts/clock_tree_png.py

@@ -57,10 +57,14 @@ set fp_site CoreSite
 set fp_sram_name {u_bank_(\d+)_(\d+)}  ;# bank wrapper instance: segment, then bank index
 set fp_sram_rows 3                   ;# one row a segment, segment 0 at the north edge
 set fp_sram_columns 4                ;# bank index 0..3, west to east
+set fp_sram_row_key segment          ;# what a row of banks shares: segment, or bank index
+set fp_sram_orients {R0 R0 R0}       ;# north row first; R0 pins face south, MX north
+set fp_west_columns 2                ;# bank columns west of the central channel
 set fp_channel_units {dbg_tap dbg_mailbox dbg_mbist dbg_trace_buffer}  ;# beside the band, with the decoder
 set fp_channel_fill_max 0.6          ;# channel tracks that its crossing nets may take
 set fp_south_min 300.0               ;# least height south of the band
-set fp_row_channel 80.0
+set fp_row_channel 80.0              ;# rows whose pins face the gap
+set fp_back_gap 20.0                 ;# rows back to back, pins facing away
 set fp_sram_halo 10.0                ;# hard keep-out round each macro
 set fp_channel_density 0.20          ;# row channels: A_DOUT registers, ties and compare only
 set fp_track_x 0.48
@@ -102,6 +106,7 @@ set place_timing_driven 1
 set place_routability_driven 1
 set place_setup_margin 0.05
 set place_bank_input_driver sg13g2_buf_4
+set place_bank_driver_rows {3 4 5 6}  ;# rows out from the halo, taken in turn
 set place_jtag_inputs {jtag_tms jtag_tdi}     ;# half-cycle inputs, registers fixed at the pins
 set place_jtag_outputs {jtag_tdo jtag_tdo_oe}
 
@@ -141,3 +146,10 @@ set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 set eco_antenna_rounds 6
 set eco_tolerance_ns 0.01            ;# slack lost in another class that still counts as equal
+
+# LEVEL
+# A derivative level keeps these settings and overrides some in a file of its own, named by
+# the environment, which its make passes to every stage.
+if {[info exists ::env(FLOW_LEVEL_CONFIG)] && $::env(FLOW_LEVEL_CONFIG) ne ""} {
+  source $::env(FLOW_LEVEL_CONFIG)
+}

@@ -55,8 +55,24 @@ set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$die_height - 2 * $margin_y}]
 set core_area [expr {$core_width * $core_height}]
 set sram_gap [expr {2 * $fp_sram_halo}]
-set band_height [expr {$fp_sram_rows * $sram_height + ($fp_sram_rows - 1) * $fp_row_channel}]
-set channel_width [expr {$core_width - $fp_sram_columns * $sram_width - 2 * $sram_gap}]
+
+# Rows whose pins face each other share one channel. An MX row above an R0 row stands back
+# to back with it, with no pins in between.
+proc row_gap {row} {
+  global fp_sram_orients fp_row_channel fp_back_gap
+  if {[lindex $fp_sram_orients $row] eq "MX" && [lindex $fp_sram_orients [expr {$row + 1}]] eq "R0"} {
+    return $fp_back_gap
+  }
+  return $fp_row_channel
+}
+if {[llength $fp_sram_orients] != $fp_sram_rows} {
+  error "fp_sram_orients names [llength $fp_sram_orients] rows, expected $fp_sram_rows"
+}
+set band_height [expr {$fp_sram_rows * $sram_height}]
+for {set row 0} {$row < $fp_sram_rows - 1} {incr row} {
+  set band_height [expr {$band_height + [row_gap $row]}]
+}
+set channel_width [expr {$core_width - $fp_sram_columns * $sram_width - ($fp_sram_columns - 2) * $sram_gap}]
 # Margins are whole sites across and whole rows up, so that rows and tracks share the die origin.
 
 set report [open $flow_dir/floorplan.txt w]
@@ -70,8 +86,8 @@ report_line [format "SRAM macros              %8d        %12.1f um2  (%.2f x %.2
 report_line [format "core                     %10.2f x %.2f um  (%.1f um2, %.3f:1)" $core_width $core_height $core_area [expr {$core_width / $core_height}]]
 report_line [format "die                      %10.2f x %.2f um  (margins %.2f and %.2f um)" $die_width $die_height $margin_x $margin_y]
 report_line [format "utilization              %22.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-report_line [format "central channel          %10.2f um = %.2f - %d x %.2f (banks) - 2 x %.2f (column gaps)" \
-  $channel_width $core_width $fp_sram_columns $sram_width $sram_gap]
+report_line [format "central channel          %10.2f um = %.2f - %d x %.2f (banks) - %d x %.2f (column gaps)" \
+  $channel_width $core_width $fp_sram_columns $sram_width [expr {$fp_sram_columns - 2}] $sram_gap]
 report_line [format "south of the band        %10.2f um = %.2f - %.2f (band)" [expr {$core_height - $band_height}] $core_height $band_height]
 if {$core_height - $band_height < $fp_south_min} {
   error "the region south of the SRAM band is under $fp_south_min um"
@@ -103,14 +119,42 @@ foreach module $fp_channel_units {
 report_line [format "channel units            %10.0f um2 against %.0f um2 free beside the band (%.0f%%)" \
   $channel_cells $channel_free [expr {100 * $channel_cells / $channel_free}]]
 
+# BANK GRID
+# The row and column of a bank follow from its segment and index. A row's pin channel is the
+# gap its pins face: the one below an R0 row, the one above an MX row.
+proc bank_place {segment bank} {
+  global fp_sram_row_key
+  if {$fp_sram_row_key eq "segment"} {
+    return [list $segment $bank]
+  }
+  return [list $bank $segment]
+}
+
+proc pin_channel {row} {
+  global fp_sram_orients
+  return [expr {[lindex $fp_sram_orients $row] eq "MX" ? $row - 1 : $row}]
+}
+
 # CHANNEL WIRING
 # Over the banks Metal2 to Metal4 are obstructed and Metal5 runs east and west, so every
-# signal into the two upper segments climbs the central channel on Metal2 and Metal4. Its
-# input nets are counted from the netlist, ties left out, with one read word coming back.
+# signal into a bank whose pins do not face the logic south of the band climbs the central
+# channel on Metal2 and Metal4. Its input nets are counted from the netlist, ties left out,
+# with one read word coming back. At the mouth of each row channel, the nets of the banks
+# that face it on that side of the central channel run east and west on Metal3 and Metal5,
+# with Metal5 over those banks as well, and each bank's read word leaves the same way.
 set upper_inputs [dict create]
+set mouth_inputs [dict create]
+set mouth_banks [dict create]
 set word_bits 0
 foreach inst $macros {
   regexp $fp_sram_name [$inst getName] -> segment bank
+  lassign [bank_place $segment $bank] row column
+  set channel [pin_channel $row]
+  set faces_south [expr {$channel == $fp_sram_rows - 1}]
+  set mouth [list $channel [expr {$column < $fp_west_columns ? "west" : "east"}]]
+  if {!$faces_south} {
+    dict lappend mouth_banks $mouth [$inst getName]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
@@ -118,21 +162,19 @@ foreach inst $macros {
       if {$segment == 0 && $bank == 0} { incr word_bits }
       continue
     }
-    if {$segment == $fp_sram_rows - 1} continue
+    if {$faces_south} continue
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
     dict set upper_inputs [$net getName] 1
+    dict set mouth_inputs $mouth [$net getName] 1
   }
 }
 set channel_demand [expr {[dict size $upper_inputs] + $word_bits}]
 set channel_tracks [expr {floor($channel_width / $fp_track_x) * 2 * (1 - $fp_layer_adjustment)}]
-report_line [format "channel nets             %10d (%d bank inputs of the upper segments, %d read bits)" \
+report_line [format "channel nets             %10d (%d bank inputs of the rows off the south region, %d read bits)" \
   $channel_demand [dict size $upper_inputs] $word_bits]
 report_line [format "channel tracks           %10.0f (Metal2 and Metal4 at %.2f um, %.0f%% kept for routing)" \
   $channel_tracks $fp_track_x [expr {100 * (1 - $fp_layer_adjustment)}]]
-set row_channel_tracks [expr {floor($fp_row_channel / $fp_track_y) * 2 * (1 - $fp_layer_adjustment)}]
-report_line [format "row channel tracks       %10.0f (Metal3 and Metal5 at %.2f um) for about %d nets a side" \
-  $row_channel_tracks $fp_track_y [expr {[dict size $upper_inputs] / ($fp_sram_rows - 1) / 2 + 2 * $word_bits}]]
 set channel_fill [expr {double($channel_demand) / $channel_tracks}]
 if {$channel_fill > $fp_channel_fill_max} {
   report_line [format "central channel too narrow: %d nets need %.0f%% of its tracks, limit %.0f%%" \
@@ -141,6 +183,24 @@ if {$channel_fill > $fp_channel_fill_max} {
   error "the central channel of $channel_width um cannot carry $channel_demand nets"
 }
 report_line [format "channel track use        %10.0f %%  (limit %.0f%%)" [expr {100 * $channel_fill}] [expr {100 * $fp_channel_fill_max}]]
+
+# The macro grid's two Metal5 stripes in each pitch close that share of Metal5 over a bank.
+set bank_metal5_open [expr {1 - 2 * $pdn_macro_stripe_width / $pdn_macro_stripe_pitch}]
+foreach mouth [lsort [dict keys $mouth_banks]] {
+  lassign $mouth channel side
+  set banks [llength [dict get $mouth_banks $mouth]]
+  set rows_facing [expr {$channel + 1 < $fp_sram_rows && [pin_channel [expr {$channel + 1}]] == $channel ? 2 : 1}]
+  set nets [expr {[dict size [dict get $mouth_inputs $mouth]] + $banks * $word_bits}]
+  set tracks [expr {(floor([row_gap $channel] / $fp_track_y) * 2 + $rows_facing * floor($sram_height / $fp_track_y) * $bank_metal5_open) \
+    * (1 - $fp_layer_adjustment)}]
+  set fill [expr {$nets / $tracks}]
+  report_line [format "row channel %d %-4s mouth %6d nets (%d banks' inputs and read words), %.0f tracks on Metal3 and Metal5, %.0f %%" \
+    $channel $side $nets $banks $tracks [expr {100 * $fill}]]
+  if {$fill > $fp_channel_fill_max} {
+    close $report
+    error "row channel $channel cannot carry its $nets nets at its $side mouth"
+  }
+}
 
 initialize_floorplan -site $fp_site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -155,27 +215,32 @@ make_tracks TopMetal1
 set_routing_resources
 
 # SRAM BAND
-# Segment 0 is the north row. Bank index k is column k, west to east, with columns 0 and 1
-# west of the central channel. All banks are R0, so their pins face the logic to the south.
+# Rows run down from the north edge and columns west to east, fp_west_columns of them west of
+# the central channel. The banks of a row share a segment or a bank index. An R0 row faces its
+# pins south and an MX row north.
 set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
-set column_x [list \
-  $core_left \
-  [expr {$core_left + $sram_width + $sram_gap}] \
-  [expr {$core_right - 2 * $sram_width - $sram_gap}] \
-  [expr {$core_right - $sram_width}]]
+set column_x {}
+for {set column 0} {$column < $fp_sram_columns} {incr column} {
+  if {$column < $fp_west_columns} {
+    lappend column_x [expr {$core_left + $column * ($sram_width + $sram_gap)}]
+  } else {
+    set from_east [expr {$fp_sram_columns - $column}]
+    lappend column_x [expr {$core_right - $from_east * $sram_width - ($from_east - 1) * $sram_gap}]
+  }
+}
 set row_y {}
 set top $core_top
 for {set row 0} {$row < $fp_sram_rows} {incr row} {
   set y [expr {$core_bottom + floor(($top - $sram_height - $core_bottom) / $row_height) * $row_height}]
   lappend row_y $y
-  set top [expr {$y - $fp_row_channel}]
+  set top [expr {$y - [row_gap $row]}]
 }
 set band_bottom [lindex $row_y end]
-set channel_left [expr {[lindex $column_x 1] + $sram_width}]
-set channel_right [lindex $column_x 2]
+set channel_left [expr {[lindex $column_x [expr {$fp_west_columns - 1}]] + $sram_width}]
+set channel_right [lindex $column_x $fp_west_columns]
 report_line [format "central channel          %10.2f to %.2f um  (%.2f um)" $channel_left $channel_right [expr {$channel_right - $channel_left}]]
 report_line [format "SRAM band                %10.2f to %.2f um  (%.2f um)" $band_bottom $core_top [expr {$core_top - $band_bottom}]]
 
@@ -184,10 +249,12 @@ foreach inst $macros {
   if {![regexp $fp_sram_name $name -> segment bank]} {
     error "cannot read segment and bank from $name"
   }
-  set x [lindex $column_x $bank]
-  set y [lindex $row_y $segment]
-  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
-  report_line [format "bank %-50s segment %d column %d at %.2f %.2f" $name $segment $bank $x $y]
+  lassign [bank_place $segment $bank] row column
+  set x [lindex $column_x $column]
+  set y [lindex $row_y $row]
+  set orient [lindex $fp_sram_orients $row]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  report_line [format "bank %-50s segment %d bank %d row %d column %d %s at %.2f %.2f" $name $segment $bank $row $column $orient $x $y]
 }
 close $report
 
@@ -206,6 +273,7 @@ foreach inst $macros {
 for {set row 1} {$row < $fp_sram_rows} {incr row} {
   set y0 [expr {[lindex $row_y $row] + $sram_height + $fp_sram_halo}]
   set y1 [expr {[lindex $row_y [expr {$row - 1}]] - $fp_sram_halo}]
+  if {$y1 <= $y0} continue
   create_blockage -region [list $core_left $y0 [expr {$channel_left + $fp_sram_halo}] $y1] -soft -max_density [expr {100 * $fp_channel_density}]
   create_blockage -region [list [expr {$channel_right - $fp_sram_halo}] $y0 $core_right $y1] -soft -max_density [expr {100 * $fp_channel_density}]
 }

@@ -58,15 +58,24 @@ proc registers_of_net {net direction depth} {
 }
 
 # A_DOUT REGISTERS
-# The read data leaves about 1.0 ns after the macro, so each A_DOUT register is placed under
-# its pin, even bits in the first row below the halo and odd bits in the second. The pins
-# stand 12.75 um apart and a scan flop is 16.8 um wide, so the two rows do not overlap.
+# The read data leaves about 1.0 ns after the macro, so each A_DOUT register is placed at
+# its pin, even bits in the first row beyond the halo and odd bits in the second. The pins
+# stand 12.75 um apart and a scan flop is 16.8 um wide, so the two rows do not overlap. The
+# pins of an MX bank are on its north edge, and its rows lie above it.
 set dout_registers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set edge [expr {[[$inst getBBox] yMin] - $halo}]
-  set first 0
-  while {[[[lindex $rows $first] getBBox] yMax] > $edge} { incr first }
+  if {[$inst getOrient] eq "MX"} {
+    set edge [expr {[[$inst getBBox] yMax] + $halo}]
+    set first [expr {[llength $rows] - 1}]
+    while {[[[lindex $rows $first] getBBox] yMin] < $edge} { incr first -1 }
+    set step -1
+  } else {
+    set edge [expr {[[$inst getBBox] yMin] - $halo}]
+    set first 0
+    while {[[[lindex $rows $first] getBBox] yMax] > $edge} { incr first }
+    set step 1
+  }
   foreach iterm [$inst getITerms] {
     if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
     set registers [registers_of_net [$iterm getNet] forward 0]
@@ -75,7 +84,7 @@ foreach inst [$block getInsts] {
     }
     set register [lindex $registers 0]
     set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-    fix_cell $register [lindex $rows [expr {$first + $bit % 2}]] [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
+    fix_cell $register [lindex $rows [expr {$first + $step * ($bit % 2)}]] [expr {$pin_x - [[$register getMaster] getWidth] / 2}]
     incr dout_registers
   }
 }

@@ -3,9 +3,10 @@ load_stage spares
 
 # BANK INPUT DRIVERS
 # Each net into the banks gets a driver of its own at every bank it reaches, placed in the
-# row channel under that bank's pins. The write word and the shared address and strobes run
-# to three segments across the band, and from one driver their far bank pins missed the
-# 0.6 ns slew limit at slow. Repair then buffers the trunk from the source to these drivers.
+# row channel beyond that bank's pins and halo, in the rows of place_bank_driver_rows taken in
+# turn. The write word and the shared address and strobes run to three segments across the
+# band, and from one driver their far bank pins missed the 0.6 ns slew limit at slow. Repair
+# then buffers the trunk from the source to these drivers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
@@ -32,7 +33,12 @@ dict for {key iterms} $bank_pins {
   }
   set bank [[lindex $iterms 0] getInst]
   set x [expr {$sum_x / [llength $iterms] / $dbu}]
-  set y [expr {double([[$bank getBBox] yMin]) / $dbu - $fp_sram_halo - (3 + $drivers % 4) * $row_height}]
+  set rows_out [lindex $place_bank_driver_rows [expr {$drivers % [llength $place_bank_driver_rows]}]]
+  if {[$bank getOrient] eq "MX"} {
+    set y [expr {double([[$bank getBBox] yMax]) / $dbu + $fp_sram_halo + ($rows_out - 1) * $row_height}]
+  } else {
+    set y [expr {double([[$bank getBBox] yMin]) / $dbu - $fp_sram_halo - $rows_out * $row_height}]
+  }
   insert_buffer -buffer_cell $place_bank_input_driver -load_pins $pins -location [list $x $y] \
     -buffer_name bank_input -net_name bank_input
   incr drivers

@@ -225,7 +225,10 @@ puts [format "spares: %d logic cells and %d ties a group, %.2f x %.2f um; %d gro
 
 # LOGIC CELLS
 # Global placement leaves a few cells over the macros' keep-outs. They are counted at the
-# nearest edge of the keep-out, where legalization will put them.
+# nearest edge of the keep-out that lies clear of the other keep-outs, where legalization will
+# put them. That edge can lie outside the core, where a keep-out meets the core edge, and a
+# cell counted there that no site reaches is counted again at the nearest edge inside the
+# core. The first rule alone placed release 1.2's spares, which must not move.
 proc inside_hard_box {x y} {
   foreach box $::hard_boxes {
     lassign $box x0 y0 x1 y1
@@ -239,7 +242,13 @@ proc inside_hard_box {x y} {
 set cell_names {}
 set cell_xs {}
 set cell_ys {}
+proc inside_core {x y} {
+  global core
+  return [expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}]
+}
+
 set moved 0
+set inner_points [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} continue
@@ -250,13 +259,24 @@ foreach inst [$block getInsts] {
     lassign $box x0 y0 x1 y1
     set edges [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
       [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
+    set first {}
+    set inner {}
     foreach edge [lsort -integer -index 0 $edges] {
       lassign $edge gap edge_x edge_y
-      if {![llength [inside_hard_box $edge_x $edge_y]]} {
-        set x $edge_x
-        set y $edge_y
+      if {[llength [inside_hard_box $edge_x $edge_y]]} continue
+      if {![llength $first]} {
+        set first [list $edge_x $edge_y]
+      }
+      if {[inside_core $edge_x $edge_y]} {
+        set inner [list $edge_x $edge_y]
         break
       }
+    }
+    if {[llength $first]} {
+      lassign $first x y
+    }
+    if {[llength $inner] && $inner ne $first} {
+      dict set inner_points [llength $cell_names] $inner
     }
     incr moved
   }
@@ -363,12 +383,9 @@ proc cover {reach} {
       if {![dict size $counts]} {
         set missed {}
         foreach {key list} [array get members] {
-          foreach cell $list {
-            lappend missed [format "%s (%.1f, %.1f um)" [lindex $::cell_names $cell] \
-              [expr {double([lindex $cell_xs $cell]) / $dbu}] [expr {double([lindex $cell_ys $cell]) / $dbu}]]
-          }
+          lappend missed {*}$list
         }
-        return [list $chosen $missed]
+        return [list $chosen [lsort -integer $missed]]
       }
       set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
     }
@@ -422,9 +439,27 @@ proc cover {reach} {
 set reach [expr {round($spare_reach * $dbu)}]
 while {1} {
   lassign [cover $reach] groups missed
+  set recounted 0
+  foreach cell $missed {
+    if {[dict exists $inner_points $cell]} {
+      lassign [dict get $inner_points $cell] x y
+      lset cell_xs $cell $x
+      lset cell_ys $cell $y
+      dict unset inner_points $cell
+      incr recounted
+    }
+  }
+  if {$recounted} {
+    puts "spares: $recounted logic cells counted again inside the core"
+    continue
+  }
   if {[llength $missed]} {
+    set examples [lmap cell [lrange $missed 0 4] {
+      format "%s (%.1f, %.1f um)" [lindex $cell_names $cell] \
+        [expr {double([lindex $cell_xs $cell]) / $dbu}] [expr {double([lindex $cell_ys $cell]) / $dbu}]
+    }]
     error [format "spares: %d logic cells lie farther than %.1f um from every free site, for example %s" \
-      [llength $missed] [expr {double($reach) / $dbu}] [join [lrange $missed 0 4] ", "]]
+      [llength $missed] [expr {double($reach) / $dbu}] [join $examples ", "]]
   }
   puts [format "spares: reach %.1f um covered by %d groups" [expr {double($reach) / $dbu}] [llength $groups]]
   if {[llength $groups] >= $needed} break

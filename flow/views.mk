@@ -21,9 +21,9 @@ VIEW_PORTS := $(foreach setting,$(VIEW_SETTINGS),$(foreach corner,$(VIEW_CORNERS
 VIEW_SPARES := $(VIEWS_DIR)/saffron_dbg_spares.tsv
 VIEW_FILES := $(VIEW_LAYOUT) $(VIEW_NETLIST) $(VIEW_SUPPLY_NETLIST) $(VIEW_ABSTRACT) $(VIEW_PARASITICS) $(VIEW_TIMING) $(VIEW_EARLY_TIMING) $(VIEW_CONSTRAINTS) $(VIEW_SPARES)
 
-# The views of build/backend are redone after its final stage. A frozen copy of a final
-# database elsewhere (BACKEND_DIR=...) is taken as it stands, so that no stage is rebuilt.
-ifeq ($(BACKEND_DIR),build/backend)
+# The views of a level's own back end are redone after its final stage. A frozen copy of a
+# final database elsewhere (BACKEND_DIR=...) is taken as it stands, so that no stage is rebuilt.
+ifneq ($(filter build/backend build/compact/backend,$(BACKEND_DIR)),)
 VIEWS_DATABASE := $(BACKEND_DIR)/final.gds
 endif
 

@@ -13,12 +13,14 @@ SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 CHIP_LAYER = "TopMetal2"
 
 
-def read_settings(path):
+def read_settings(paths):
+    # A level's own settings file follows flow/config.tcl and overrides it.
     settings = {}
-    for line in open(path):
-        found = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\"[^\"]*\"|\S+)", line)
-        if found:
-            settings[found.group(1)] = found.group(2).strip("{}\"")
+    for path in paths:
+        for line in open(path):
+            found = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\"[^\"]*\"|\S+)", line)
+            if found:
+                settings[found.group(1)] = found.group(2).strip("{}\"")
     return settings
 
 
@@ -55,11 +57,23 @@ def utilization(block, report, settings):
     print(f"utilization at the floorplan {100 * value:.1f}%, core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um ({aspect:.3f}:1)")
 
 
+def bank_grid(settings):
+    # Row and column of each bank, and the gap required below each row but the last.
+    rows = int(settings["fp_sram_rows"])
+    orients = settings["fp_sram_orients"].split()
+    gaps = []
+    for row in range(rows - 1):
+        back_to_back = orients[row] == "MX" and orients[row + 1] == "R0"
+        gaps.append(float(settings["fp_back_gap"] if back_to_back else settings["fp_row_channel"]))
+    by_segment = settings["fp_sram_row_key"] == "segment"
+    return rows, int(settings["fp_sram_columns"]), orients, gaps, by_segment
+
+
 def macros(block, report, settings):
     dbu = block.getDbUnitsPerMicron()
     grid = block.getDataBase().getTech().getManufacturingGrid()
-    rows = int(settings["fp_sram_rows"])
-    columns = int(settings["fp_sram_columns"])
+    rows, columns, orients, gaps, by_segment = bank_grid(settings)
+    report.check(len(orients) == rows, f"fp_sram_orients names {len(orients)} rows, expected {rows}")
     pattern = re.compile(settings["fp_sram_name"])
     found = {}
     for inst in block.getInsts():
@@ -68,38 +82,44 @@ def macros(block, report, settings):
         name = inst.getName()
         match = pattern.search(name)
         report.check(match is not None, f"macro {name} has no segment and bank in its name")
-        if match:
-            found[(int(match.group(1)), int(match.group(2)))] = inst
-        report.check(inst.getOrient() == "R0", f"macro {name} is {inst.getOrient()}, not R0")
         x, y = inst.getLocation()
         report.check(x % grid == 0 and y % grid == 0, f"macro {name} is off the manufacturing grid")
-    report.check(len(found) == rows * columns, f"found {len(found)} banks, expected {rows * columns}")
-    if len(found) != rows * columns:
+        if not match:
+            continue
+        segment, bank = int(match.group(1)), int(match.group(2))
+        row, column = (segment, bank) if by_segment else (bank, segment)
+        found[(row, column)] = inst
+        if row < len(orients):
+            report.check(inst.getOrient() == orients[row], f"macro {name} is {inst.getOrient()}, not {orients[row]}")
+    report.check(len(found) == rows * columns and all((row, column) in found for row in range(rows) for column in range(columns)),
+                 f"found {len(found)} banks, expected {rows} rows x {columns} columns")
+    if len(found) != rows * columns or len(orients) != rows:
         return
 
-    # Rows: segment 0 on the north edge, every row level, rows stacked downwards.
+    # Rows: row 0 on the north edge, every row level, rows stacked downwards with their gaps.
     core = block.getCoreArea()
     height = found[(0, 0)].getMaster().getHeight()
-    for segment in range(rows):
-        levels = {found[(segment, bank)].getLocation()[1] for bank in range(columns)}
-        report.check(len(levels) == 1, f"segment {segment} is not one row")
+    for row in range(rows):
+        levels = {found[(row, column)].getLocation()[1] for column in range(columns)}
+        report.check(len(levels) == 1, f"bank row {row} is not level")
     top = found[(0, 0)].getLocation()[1] + height
-    report.check(core.yMax() - top < 4 * dbu, "segment 0 does not lie along the north core edge")
-    channel = float(settings["fp_row_channel"])
-    for segment in range(1, rows):
-        gap = found[(segment - 1, 0)].getLocation()[1] - (found[(segment, 0)].getLocation()[1] + height)
-        report.check(gap >= channel * dbu, f"channel above segment {segment} is {gap / dbu:.2f} um, under {channel} um")
+    report.check(core.yMax() - top < 4 * dbu, "bank row 0 does not lie along the north core edge")
+    for row in range(1, rows):
+        gap = found[(row - 1, 0)].getLocation()[1] - (found[(row, 0)].getLocation()[1] + height)
+        wanted = gaps[row - 1]
+        report.check(gap >= wanted * dbu, f"gap above bank row {row} is {gap / dbu:.2f} um, under {wanted} um")
 
-    # Columns: bank index k in column k, west to east, halves either side of the channel.
-    for segment in range(rows):
-        xs = [found[(segment, bank)].getLocation()[0] for bank in range(columns)]
-        report.check(xs == sorted(xs), f"segment {segment}: banks are not in column order west to east")
-    for bank in range(columns):
-        report.check(len({found[(segment, bank)].getLocation()[0] for segment in range(rows)}) == 1,
-                     f"bank {bank} is not one column")
+    # Columns: column k west to east, the west columns on the west side of the channel.
+    for row in range(rows):
+        xs = [found[(row, column)].getLocation()[0] for column in range(columns)]
+        report.check(xs == sorted(xs), f"bank row {row}: banks are not in column order west to east")
+    for column in range(columns):
+        report.check(len({found[(row, column)].getLocation()[0] for row in range(rows)}) == 1,
+                     f"bank column {column} is not one column")
+    west_columns = int(settings["fp_west_columns"])
     width = found[(0, 0)].getMaster().getWidth()
-    west_edge = found[(0, columns // 2 - 1)].getLocation()[0] + width
-    east_edge = found[(0, columns // 2)].getLocation()[0]
+    west_edge = found[(0, west_columns - 1)].getLocation()[0] + width
+    east_edge = found[(0, west_columns)].getLocation()[0]
     middle = (core.xMin() + core.xMax()) / 2
     report.check(west_edge <= middle <= east_edge, "the central channel does not straddle the middle of the core")
     # The band spans the core, so the channel is what the columns and their gaps leave.
@@ -107,7 +127,7 @@ def macros(block, report, settings):
     wanted = core.dx() - columns * width - (columns - 2) * gap
     report.check(abs(east_edge - west_edge - wanted) <= SITE_WIDTH * dbu,
                  f"central channel is {(east_edge - west_edge) / dbu:.2f} um, the band leaves {wanted / dbu:.2f} um")
-    print(f"banks: {rows} rows x {columns} columns, central channel {(east_edge - west_edge) / dbu:.2f} um")
+    print(f"banks: {rows} rows x {columns} columns ({' '.join(orients)}), central channel {(east_edge - west_edge) / dbu:.2f} um")
 
 
 def keep_outs(block, report, settings):
@@ -126,8 +146,9 @@ def keep_outs(block, report, settings):
         covered = any(b.xMin() <= wanted[0] and b.yMin() <= wanted[1] and b.xMax() >= wanted[2] and b.yMax() >= wanted[3]
                       for b in hard)
         report.check(covered, f"macro {inst.getName()} has no hard keep-out of {halo / dbu} um")
-    rows = int(settings["fp_sram_rows"])
-    report.check(len(partial) >= 2 * (rows - 1), f"{len(partial)} channel blockages, expected {2 * (rows - 1)}")
+    _, _, _, gaps, _ = bank_grid(settings)
+    channels = sum(gap == float(settings["fp_row_channel"]) for gap in gaps)
+    report.check(len(partial) >= 2 * channels, f"{len(partial)} channel blockages, expected {2 * channels}")
     print(f"keep-outs: {len(hard)} hard, {len(partial)} partial")
 
 
@@ -247,7 +268,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, action="append")
     parser.add_argument("--signoff", default="signoff/saffron_dbg.toml")
     parser.add_argument("--taps", default="build/flow/power_taps.txt")
     arguments = parser.parse_args()

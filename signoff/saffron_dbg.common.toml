@@ -64,27 +64,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis, and the chains are stitched after placement"
 
-# POWER
-# Feed points are the centres of the TopMetal1 edge bars, five a rail, as the floorplan
-# places them (build/flow/power_taps.txt). MBIST on all twelve banks is the peak workload.
-[power]
-mode = "mbist"
-workload = "test=mbist"
-sources.VDD = [
-  ["TopMetal1", 189.26, 1269.01],
-  ["TopMetal1", 946.32, 1269.01],
-  ["TopMetal1", 1703.38, 1269.01],
-  ["TopMetal1", 567.79, 4.86],
-  ["TopMetal1", 1324.85, 4.86],
-]
-sources.VSS = [
-  ["TopMetal1", 567.79, 1269.01],
-  ["TopMetal1", 1324.85, 1269.01],
-  ["TopMetal1", 189.26, 4.86],
-  ["TopMetal1", 946.32, 4.86],
-  ["TopMetal1", 1703.38, 4.86],
-]
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -1,4 +1,4 @@
-include = ["signoff/saffron_dbg.limits.toml", "signoff/saffron_dbg.common.toml"]
+include = ["signoff/saffron_dbg.limits.toml", "signoff/saffron_dbg.common.toml", "signoff/saffron_dbg.power.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,46 @@
+# DESIGN
+# The compact die is built beside release 1.2's, so it takes seven of the fifteen threads.
+set thread_count 7                   ;# results repeat exactly at a fixed count
+
+# LIBRARIES
+
+# SYNTHESIS
+
+# FLOORPLAN
+# The largest 1.5:1 die of whole rows and sites within 2,050,000 um2 (Saffron-DBG
+# specification, section Compact floorplan). The banks stand in four rows of one bank index
+# each and three columns of one segment each, the rows in pairs whose pins face a shared
+# channel. The central channel between the west pair of columns and the east column is the
+# logic column.
+set fp_die_width 1752.00             ;# 3,650 sites
+set fp_die_height 1168.02            ;# 309 rows
+set fp_utilization 0.664             ;# the frozen netlist and the banks over this core
+set fp_sram_rows 4                   ;# bank index 0..3, index 0 at the north edge
+set fp_sram_columns 3                ;# segment 0..2, west to east
+set fp_sram_row_key bank
+set fp_sram_orients {R0 MX R0 MX}
+set fp_west_columns 2
+set fp_south_min 200.0
+set fp_row_channel 64.26             ;# 17 rows; the row grid rounds each gap up
+set fp_back_gap 7.56
+set fp_channel_density 0.25
+
+# PINS
+
+# POWER GRID
+
+# SCAN
+
+# PLACEMENT
+# The banks cover 48% of the core here, and the routability mode's congestion estimate counts
+# their tiles too, so it inflated cells by 14% in ten rounds without nearing its target, and
+# the placement then diverged.
+set place_density 0.65
+set place_routability_driven 0
+set place_bank_driver_rows {3 4}     ;# the facing bank takes the rows beyond them
+
+# SPARES
+
+# DECAP
+
+# ECO

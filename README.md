@@ -176,6 +176,13 @@ release 1.3 the ID register and IDCODE read the same tie nets, the bench catches
 review row 21 has its case.
 
 Open:
+- Release 2.0, the compact die (level `saffron_dbg_compact`, `signoff/saffron_dbg_compact.toml`),
+  is in progress and not signed off. Its floorplan plan is in the specification (section
+  Compact floorplan), and `make compact-place` takes it through placement and the floorplan
+  check. Release 1.2's stage scripts read the derivative's own settings file
+  (`flow/compact.tcl`) through `flow/config.tcl`, and its floorplan, global placement, spare
+  and placement repair stages, rerun with the changed scripts, gave the same checksums as
+  release-1.2b.
 - MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
   apart, after three different attempts (MBIST coverage notes), row `mbist_word` of both levels.
 - Mutants 6, 25 and 28 (all modules) and 104 (control) survive on release 1.2's level, and 6,
