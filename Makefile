@@ -29,7 +29,7 @@ FLOW_COMMON := flow/common.tcl $(call config,DESIGN) $(call config,LIBRARIES) =$
 
 export FLOW_DIR RTL_FILES FLOW_LEVEL_CONFIG
 
-.PHONY: all synth floorplan scan pdn place reports image check-floorplan ci-flow ci-place signoff-early clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place reports route-estimate image check-floorplan ci-flow ci-place signoff-early clean-flow FORCE
 
 all: reports image check-floorplan
 
@@ -117,6 +117,14 @@ $(FLOW_DIR)/reports/place_%.txt: $(FLOW_DIR)/placed.odb flow/report_place.tcl $(
 	  $(OPENROAD) flow/report_place.tcl > $(LOGS)/report_$*.log
 
 PLACED_IMAGE := runs/placed.png
+
+# A global route of the placement with the global-route stage's reserves, for judging a
+# floorplan before the tree.
+route-estimate: $(FLOW_DIR)/reports/route_estimate.txt
+
+$(FLOW_DIR)/reports/route_estimate.txt: $(FLOW_DIR)/placed.odb flow/route_estimate.tcl
+	mkdir -p $(FLOW_DIR)/reports
+	$(OPENROAD) flow/route_estimate.tcl > $@
 
 image: $(PLACED_IMAGE)
 

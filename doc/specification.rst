@@ -940,7 +940,7 @@ outline of at most 2,050,000 um2 (85% of release 1.2's die). Its netlist is rele
 so registers, IDCODE and bench are those of release 1.3. The level has its own settings file
 (``flow/compact.tcl``), which overrides the floorplan, placement and thread settings of the
 flow, and every stage script reads it. Figures below come from the floorplan report and from
-run compact-01, which placed the die and routed the placement globally.
+run compact-02, which placed the die and routed the placement globally.
 
 * Outline: at 1.5:1 the goal allows a die 1,169.0 um high. Whole rows give 309 rows
   (1,168.02 um), and 1.5 times that is 3,650 sites (1,752.00 um). With release 1.2's margins
@@ -980,18 +980,18 @@ run compact-01, which placed the die and routed the placement globally.
 * Logic column: 461.9 um between the bank columns. The 210 nets to the banks use 16% of its
   1,347 Metal2 and Metal4 tracks. The TAP sits at its north end under the JTAG pins.
 * Logic region: the south region has 392,781 um2 of rows, the logic column 405,654 um2 and
-  the row channels 107,270 um2, 905,705 um2 in all. At placement in run compact-01 the cells
+  the row channels 107,270 um2, 905,705 um2 in all. At placement in run compact-02 the cells
   took 487,578 um2, 53.8% of the rows (south 55.3%, column 53.2%, channels 50.9%). Release
   1.2's cells grew by 15% from placement to its final netlist, which here gives about
   561,000 um2 after repair, 62% of the rows. Global placement aims at 65% and runs without
   its routability mode, whose congestion estimate counts the tiles over the banks (48% of the
-  core here): in a first trial it inflated cells by 14% over ten rounds without nearing its
-  target, and the placement then diverged.
+  core here). In run compact-01 that mode inflated cells by 14% over ten rounds without
+  nearing its target, and the placement then diverged.
 * Pins: 147 on the south edge (112 bus inputs, ``mbox_hrdata``, ``halt``, ``clk_sys`` and
   ``rst_sys_n``) along 1,752 um, the six JTAG pins on the north edge above the logic column,
   the two freezes on the east edge and the 18 DFT ports on the west edge, both within the
   south region's 228 um.
-* Paths: in run compact-01 the first cell of every bus input lies within 244 um of its pin
+* Paths: in run compact-02 the first cell of every bus input lies within 244 um of its pin
   (release 1.2: 82 um), well inside the 3.88 ns from pin to flop. The registers of the
   match-to-halt stages lie within 1,000 um of ``halt`` (release 1.2: 615 um), each stage with
   a whole cycle. The longest nets run from the logic column to the far ends of the west
@@ -1007,7 +1007,7 @@ run compact-01, which placed the die and routed the placement globally.
   its south edge cross it, so the macro grid needs no change. The taps lie at 175.2, 525.6,
   876.0, 1,226.4 and 1,576.8 um on the north and south edges, VDD three north and two south.
   The static drop of release 1.2 was 0.30% at the peak, and the current paths here are shorter.
-* Spare cells: release 1.2's groups and reach. At the spare stage of run compact-01, 60 groups
+* Spare cells: release 1.2's groups and reach. At the spare stage of run compact-02, 60 groups
   (840 spare logic cells, 2.84%) reached every logic cell within 119.4 um.
 * Decap: what the free rows hold after routing with the 8-site margin beside every cell, about
   a third of release 1.2's 0.79 nF by the area left.

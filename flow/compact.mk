@@ -20,9 +20,10 @@ ifeq ($(LEVEL_CONFIG),)
 ci signoff: $(ECO_SOURCE)/design.json
 
 # PLACEMENT
-# Synthesis to placement, the reports, the picture and the floorplan check.
+# Synthesis to placement, the reports, the picture, the floorplan check and a global route of
+# the placement.
 compact-place: $(ECO_SOURCE)/design.json
-	$(COMPACT_MAKE) all
+	$(COMPACT_MAKE) all route-estimate
 
 compact-ci-flow: $(ECO_SOURCE)/design.json
 	$(COMPACT_MAKE) ci-flow
