@@ -50,7 +50,7 @@ $(FLOW_DIR)/synth.v: $(STAMPS)/synth.sha | $(LOGS)
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 $(STAMPS)/floorplan.sha: $(FLOW_DIR)/synth.v FORCE
-	$(STAMP) $@ $< flow/floorplan.tcl $(FLOW_COMMON) $(call config,FLOORPLAN) $(call config,PINS) $(call config,POWER\ GRID) $(SDC_FILES)
+	$(STAMP) $@ $< flow/floorplan.tcl $(FLOW_COMMON) $(call config,FLOORPLAN) $(call config,PINS) $(SDC_FILES)
 
 $(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log
@@ -122,7 +122,7 @@ PLACED_IMAGE := runs/placed.png
 # floorplan before the tree.
 route-estimate: $(FLOW_DIR)/reports/route_estimate.txt
 
-$(FLOW_DIR)/reports/route_estimate.txt: $(FLOW_DIR)/placed.odb flow/route_estimate.tcl
+$(FLOW_DIR)/reports/route_estimate.txt: $(FLOW_DIR)/placed.odb flow/route_estimate.tcl flow/route_parasitics.tcl
 	mkdir -p $(FLOW_DIR)/reports
 	$(OPENROAD) flow/route_estimate.tcl > $@
 

@@ -15,7 +15,10 @@ quiet in test mode, revision cells, spare cells and decap) by one reviewer, made
 first run of that plan. Row 34 is a fault found by reading release 1.2 (its README, run
 records, RTL and layout picture), which the metal change of release 1.3 fixes. Rows 35 to 41 are
 the findings of a review of that change's plan (Saffron-DBG release 1.3 metal change) by one
-reviewer, made before the first full run of the change. Every other covering test named here has run and passes on the RTL, the
+reviewer, made before the first full run of the change. Rows 42 to 49 are the findings of a
+review of the compact derivative's floorplan plan (Saffron-DBG specification, sections Compact
+floorplan and Estimate correlation) by one reviewer, made with the requirements before the
+derivative's first full run, on the plan and its placed database of run compact-02. Every other covering test named here has run and passes on the RTL, the
 bench through the sign-off bench check. Bench runs are runs of the top-level testbench with the
 named ``+test=`` value.
 
@@ -499,3 +502,69 @@ named ``+test=`` value.
      - The plan says that the script stops with an error in the second case. The first is left
        to the antenna check, and a violation would need another route, not a cell.
      - run release-1.3: sign-off's antenna check on the 1.3 level
+   * - 42
+     - The plan counted Metal5 over the two facing bank rows in a row channel's mouth (620
+       tracks, 36%). A net there has no way down to a pin, since Metal2 to Metal4 are blocked
+       over a bank, and the global route of run compact-02's placement used none of it: 234
+       nets crossed the lower channel's west mouth on 265 usable tracks (88%).
+     - high
+     - The floorplan counts only Metal3 and Metal5 inside the channel and stops above 100% of
+       them. The channels grew from 17 to 19 rows of pitch (65.7 to 73.3 um), for 15 um of the
+       south region, which puts the west mouths at 93% of their tracks at the floorplan's
+       reserve of 30%.
+     - run compact-03: global route without overflow and detailed routing of the channels
+   * - 43
+     - The plan quoted -1.73 ns from a global route of the placement with the platform's Metal5
+       capacitance. With the global-route stage's own value the same route read -3.00 ns at bank
+       0_0's ``A_MEN`` and -0.69 ns at a trigger counter, and every one of the 15 worst clk_sys
+       endpoints failed, against one in release 1.2's placement.
+     - medium
+     - The global route of the placement (``make route-estimate``) uses the stage's layer table
+       through the same file as the stage. Its figures in the plan come from that.
+     - run compact-03: ``route_estimate.txt`` and the global-route stage's report
+   * - 44
+     - The worst clk_sys path at placement was ``bus_hready`` through the window decode to the
+       inbox registers, +0.454 ns (release 1.2: +0.679 ns), which release 1.2's loss from
+       placement to sign-off (0.51 ns) would turn into about -0.05 ns.
+     - medium
+     - None in the floorplan. The global-route stage and the ECO repair such paths on routed
+       wires, and the run records report the bus paths among the worst paths.
+     - run compact-03: setup at every stage and sign-off's port budgets
+   * - 45
+     - The pin placer put ``clk_sys`` 508 um from the west corner, so the farthest clk_sys
+       register (bank 2_0's ``A_DOUT`` registers) was 2,171 um from it along the axes (release
+       1.2: 2,023 um) and the always-on mailbox 1,342 um (1,052 um), against a skew limit that
+       release 1.2 met with 45 ps to spare.
+     - medium
+     - ``clk_sys`` and ``rst_sys_n`` are held to the middle 60 um of the south edge
+       (``pins_south_middle``). In run compact-03 ``clk_sys`` sits at 846 um and the farthest
+       bank clock pin is 1,645 um from it.
+     - run compact-03: clock tree report (skew, delay cells, idle power)
+   * - 46
+     - The plan said that global placement may fill a row channel to 25%, while run compact-02's
+       channels held 50.9% at placement: the registers at the pins, the bank drivers, 1,051
+       tie cells and the spares are placed there outside that limit.
+     - low
+     - The plan gives the channels' density as placed (44.3% in run compact-03 with the wider
+       channels) and says what fills them.
+     - run compact-03: placement reports
+   * - 47
+     - The floorplan report gave the region south of the band from the nominal band height
+       (243.90 um) while the rows it placed left 238.14 um.
+     - low
+     - The report adds the south region's extent from the placed rows.
+     - run compact-03: floorplan report
+   * - 48
+     - The plan quoted release 1.2's static drop at sign-off's power (0.30%) as the peak, and
+       claimed shorter current paths. An IR estimate of both placements at 72.5 mW gave VDD
+       5.77 mV and VSS 6.73 mV on the compact die against 8.17 and 5.70 mV on release 1.2's, so
+       the ground drop is 18% higher.
+     - low
+     - The plan gives the drop at the peak per rail and drops the claim. Both stay far inside
+       19.2 mV.
+     - the compact level's sign-off IR check and the own power script's scaled figure
+   * - 49
+     - The plan's figures rested on a run with no record.
+     - low
+     - Runs compact-01 to compact-03 have records and rows in the table of runs.
+     - runs table

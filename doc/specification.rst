@@ -938,9 +938,10 @@ Compact floorplan
 Release 2.0 is a second die of the same function, the level ``saffron_dbg_compact``, in an
 outline of at most 2,050,000 um2 (85% of release 1.2's die). Its netlist is release 1.3's,
 so registers, IDCODE and bench are those of release 1.3. The level has its own settings file
-(``flow/compact.tcl``), which overrides the floorplan, placement and thread settings of the
-flow, and every stage script reads it. Figures below come from the floorplan report and from
-run compact-02, which placed the die and routed the placement globally.
+(``flow/compact.tcl``), which overrides the floorplan, pin, placement, global-route and thread
+settings of the flow, and every stage script reads it. Figures below come from the floorplan
+report and from run compact-03, which placed the die and routed the placement globally
+(``make route-estimate``).
 
 * Outline: at 1.5:1 the goal allows a die 1,169.0 um high. Whole rows give 309 rows
   (1,168.02 um), and 1.5 times that is 3,650 sites (1,752.00 um). With release 1.2's margins
@@ -959,65 +960,110 @@ run compact-02, which placed the die and routed the placement globally.
   60% fill that release 1.2's channel was held to, so at most three columns fit across.
   Three columns and one gap leave 461.9 um, and the central channel becomes the logic column.
 * Bank rows: twelve banks in three columns make four rows, 765.4 um of banks. With a channel
-  below each R0 row the band would be about 1,005 um high and leave 140 um south of it for
-  capture, the comparators and the bus pins. The rows are paired instead: an R0 row over an MX
-  row face their pins into one shared channel, and the pairs stand back to back. Two channels
-  of 65.7 um and a 9.0 um gap (the row grid rounds the 64.26 and 7.56 um settings up) make a
-  907.2 um band and leave 228 um of rows south of it.
+  below each R0 row the band would be over 1,000 um high and leave about 140 um south of it
+  for capture, the comparators and the bus pins. The rows are paired instead: an R0 row over
+  an MX row face their pins into one shared channel, and the pairs stand back to back. Two
+  channels of 73.3 um and a 9.0 um gap (the row grid rounds the 71.82 and 7.56 um settings
+  up) make a 922.3 um band and leave 213 um of rows south of it.
 * Data flow: a column holds one segment, so a trace word writes the four banks of one column,
   and each segment's enables and bank clock gate serve one column. A row holds one bank index,
   so bit slice k of the trace word runs along one channel to the three banks of row k. Rows 0
   and 1 (slices 0 and 1) share the upper channel, rows 2 and 3 the lower one. Segments 0 and 1
   are west of the logic column and segment 2 east of it.
 * Row channels: each bank's ``A_DOUT`` registers sit in the two rows beyond its halo, and its
-  input drivers in the next two (rows 3 and 4), so the two sides of a channel take eight of
-  its twelve rows. Every read word leaves a channel at its mouth on the logic column, where
-  the readout mux and the MBIST controller sit. The west mouths carry 226 nets (the input
-  nets and read words of four banks) and the east mouths 158, against 620 tracks of Metal3
-  and Metal5 in the channel and of Metal5 over the two facing rows (less the macro grid's
-  8 um of stripes in each 22 um), at 70%. That is 36% and 26%. Global placement may fill a
-  row channel to 25%.
+  input drivers in the next two (rows 3 and 4), so the two sides take eight of the channel's
+  14 rows. Every read word leaves a channel at its mouth on the logic column, where the
+  readout mux and the MBIST controller sit. A mouth's nets can use only Metal3 and Metal5
+  inside the channel, since a net on Metal5 over a bank has no way down to a pin. The west
+  mouths carry 226 nets (the input nets and read words of four banks) on 239 tracks at the
+  floorplan's 30% reserve (94%), or 78% of what global routing leaves with its reserves of 0.2
+  on Metal3 and 0.1 on Metal5. The east mouths carry 158 (66%). These mouths are the
+  tightest places of the die, and detailed routing is the test of them.
 * Logic column: 461.9 um between the bank columns. The 210 nets to the banks use 16% of its
   1,347 Metal2 and Metal4 tracks. The TAP sits at its north end under the JTAG pins.
-* Logic region: the south region has 392,781 um2 of rows, the logic column 405,654 um2 and
-  the row channels 107,270 um2, 905,705 um2 in all. At placement in run compact-02 the cells
-  took 487,578 um2, 53.8% of the rows (south 55.3%, column 53.2%, channels 50.9%). Release
-  1.2's cells grew by 15% from placement to its final netlist, which here gives about
-  561,000 um2 after repair, 62% of the rows. Global placement aims at 65% and runs without
-  its routability mode, whose congestion estimate counts the tiles over the banks (48% of the
-  core here). In run compact-01 that mode inflated cells by 14% over ten rounds without
-  nearing its target, and the placement then diverged.
+* Logic region: the south region has 366,596 um2 of rows, the logic column 412,336 um2 and
+  the row channels 126,773 um2, 905,705 um2 in all. At placement the cells took 487,342 um2,
+  53.8% of the rows (south 55.8%, column 55.0%, channels 44.3%, where the registers at the
+  pins, the bank drivers, a tie cell for each tied bank pin and the spares are placed outside
+  global placement's 25% limit). Release 1.2's cells grew by 15% from placement to its final
+  netlist, which here gives about 561,000 um2 after repair, 62% of the rows. Global placement
+  aims at 65% and runs without its routability mode, whose congestion estimate counts the
+  tiles over the banks (48% of the core here). In run compact-01 that mode inflated cells by
+  14% over ten rounds without nearing its target, and the placement then diverged.
 * Pins: 147 on the south edge (112 bus inputs, ``mbox_hrdata``, ``halt``, ``clk_sys`` and
-  ``rst_sys_n``) along 1,752 um, the six JTAG pins on the north edge above the logic column,
-  the two freezes on the east edge and the 18 DFT ports on the west edge, both within the
-  south region's 228 um.
-* Paths: in run compact-02 the first cell of every bus input lies within 244 um of its pin
-  (release 1.2: 82 um), well inside the 3.88 ns from pin to flop. The registers of the
-  match-to-halt stages lie within 1,000 um of ``halt`` (release 1.2: 615 um), each stage with
-  a whole cycle. The longest nets run from the logic column to the far ends of the west
-  channels, about 860 um, and each bank input has its own driver there. A global route of the
-  placement had no overflow and read -1.73 ns at bank 0_0's ``A_MEN``, behind an a21oi_1 on a
-  0.34 pF net that the global-route stage's electrical repair buffers.
-* Clock trees: the die's half perimeter is 2,920 um against 3,167 um, but the pin placer put
-  ``clk_sys`` 508 um from the west corner, so the farthest bank clock pin is 1,984 um from it
-  along the axes (release 1.2: 1,845 um). The trees keep release 1.2's structure and
-  targets, and the longer reach is padded like any other branch.
+  ``rst_sys_n``), with ``clk_sys`` and ``rst_sys_n`` held to the middle 60 um of the edge and
+  the rest placed against the logic, the six JTAG pins on the north edge above the logic
+  column, and the two freezes on the east edge and the 18 DFT ports on the west edge, both
+  within the south region's rows.
+* Paths: the first cell of every bus input lies within 202 um of its pin (release 1.2:
+  82 um), well inside the 3.88 ns from pin to flop. The registers of the match-to-halt stages
+  lie within 763 um of ``halt`` (release 1.2: 615 um), each stage with a whole cycle. The
+  longest nets run from the logic column to the far ends of the west channels, about 860 um,
+  and each bank input has its own driver there. The global route of the placement has no
+  overflow and reads -0.28 ns at a packer staging register and -0.24 ns at a trigger counter,
+  before any repair on routed wires.
+* Clock trees: the farthest bank clock pin is 1,645 um from the ``clk_sys`` pin along the
+  axes (release 1.2: 1,845 um). The trees keep release 1.2's structure and targets.
 * Power grid: release 1.2's grid on the new outline, 23 pairs of TopMetal1 straps. An MX bank
   keeps its ``VDD!`` band at its north edge, where the Metal5 VDD stripes at 157 and 179 um from
-  its south edge cross it, so the macro grid needs no change. The taps lie at 175.2, 525.6,
+  its south edge cross it, so the macro grid needs no change, and every bank gets the same
+  number of vias to its supply stripes in either orientation. The taps lie at 175.2, 525.6,
   876.0, 1,226.4 and 1,576.8 um on the north and south edges, VDD three north and two south.
-  The static drop of release 1.2 was 0.30% at the peak, and the current paths here are shorter.
-* Spare cells: release 1.2's groups and reach. At the spare stage of run compact-02, 60 groups
-  (840 spare logic cells, 2.84%) reached every logic cell within 119.4 um.
+  An IR estimate of run compact-02's placement at 72.5 mW (about the MBIST peak) gave
+  5.77 mV on VDD and 6.73 mV on VSS, against 8.17 and 5.70 mV for release 1.2's placement,
+  all far inside the 19.2 mV limit.
+* Spare cells: release 1.2's groups and reach. At the spare stage, 54 groups (756 spare
+  logic cells, 2.55%) reached every logic cell within 119.8 um.
 * Decap: what the free rows hold after routing with the 8-site margin beside every cell, about
   a third of release 1.2's 0.79 nF by the area left.
 
 The outline cannot shrink much further. The width holds three bank columns and a logic
 column that takes the channel units and the encoder and packer, and the height holds the band
-and a south region for capture along the bus pins. Each 5% off the die takes about
-100,000 um2 from the 905,705 um2 of rows, which would put the cells after repair at 69%.
-Release 1.2's most crowded region finished at 53%, and routing on Metal2 to Metal5 at that
-density leaves no room for the repairs of the later stages.
+and a south region for capture along the bus pins. The west channel mouths already carry 94%
+of their tracks, so the band cannot lose height. Each 5% off the die takes about 100,000 um2
+from the 905,705 um2 of rows, which would put the cells after repair at 69%, where release
+1.2's most crowded region finished at 53%.
+
+Estimate correlation
+--------------------
+
+Release 1.2's routed database entered its ECO at -0.228 ns, on four bank ``A_ADDR[8]`` pins
+that the global-route stage had timed with 0.17 to 0.29 ns to spare. We read the stage's
+estimate and sign-off's extraction of trunk-09's databases side by side, net by net, to find
+why.
+
+* The record's "about half" (0.126 pF against 0.261 pF on the net of ``place7742``) was read
+  in a later session that loaded the global-route database without the stage's Metal5
+  capacitance, which the stage script alone set. The stage itself read 0.227 pF, 13% low.
+* Routed length, vias and pin capacitance are not the cause. Routed wires are 0% to 7%
+  longer than their guides, and the stage's capacitance per um is right on average on every
+  layer. Its resistance is the platform's, 1.5 to 6 times the extracted 0.44 ohm/um.
+
+  ======  ==================  =================  ===============================
+  layer   stage C (fF/um)     fitted C (fF/um)   stage R against fitted (ohm/um)
+  ======  ==================  =================  ===============================
+  Metal2  0.169               0.158              2.54 against 0.44
+  Metal3  0.183               0.191              1.54 against 0.44
+  Metal4  0.166               0.170              0.63 against 0.44
+  Metal5  0.183               0.182              0.68 against 0.44
+  ======  ==================  =================  ===============================
+
+* The trunks from the read stage to the bank input drivers run side by side in the channels
+  and over the banks, and each extracts within about 17% of its estimate, either way, from
+  its coupling to its neighbours. The area recovery of the stage had left ``sg13g2_buf_1`` on
+  them at 0.8 to 1.6 ns of slew, where 15% of load costs 0.07 to 0.17 ns a stage. Five such
+  stages on the ``A_ADDR[8]`` trunk made the 0.40 to 0.48 ns between the estimate and the
+  extraction. No setting of the estimate alone closes that spread.
+
+The derivative's flow takes two fixes, both from its settings file. Every estimate on routed
+guides uses one layer table fitted to trunk-09's extraction over 12,720 signal nets, in the
+stage and in any later session that reads its database (``flow/route_parasitics.tcl``).
+After the area recovery, a buffer on a trunk to the bank input drivers that drives more than
+0.08 pF goes back to ``sg13g2_buf_4``. Applied to trunk-09's databases as a trial, the two
+fixes moved the ten worst bank paths of the extraction to +1.2 ns or more, with the estimate
+within -0.04 to +0.12 ns of the extraction on each, the error mostly pessimistic. The
+derivative's run records give the estimate and the extraction of its worst bank paths side by
+side. Release 1.2's flow keeps its settings, so that its level rebuilds bit for bit.
 
 Budgets
 -------

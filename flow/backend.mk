@@ -10,7 +10,7 @@ MODE_SDC := constraints/func.sdc constraints/ports.sdc constraints/crossings.sdc
 
 export BACKEND_DIR
 
-.PHONY: backend stitch cts cts-shift global-route route eco final check-topmetal2 check-clock-slew
+.PHONY: backend stitch cts cts-shift global-route route eco final bank-correlation check-topmetal2 check-clock-slew
 
 backend: final check-topmetal2
 
@@ -47,7 +47,7 @@ $(BACKEND_DIR)/cts_shift.odb: $(BACKEND_STAMPS)/cts_shift.sha | $(BACKEND_LOGS)
 global-route: $(BACKEND_DIR)/global_route.odb
 
 $(BACKEND_STAMPS)/global_route.sha: $(BACKEND_DIR)/cts_shift.odb FORCE | $(BACKEND_STAMPS)
-	$(STAMP) $@ $< flow/global_route.tcl $(BACKEND_COMMON) $(MODE_SDC)
+	$(STAMP) $@ $< flow/global_route.tcl flow/route_parasitics.tcl $(call config,GLOBAL\ ROUTE) $(call config,PLACEMENT) $(BACKEND_COMMON) $(MODE_SDC)
 
 $(BACKEND_DIR)/global_route.odb: $(BACKEND_STAMPS)/global_route.sha | $(BACKEND_LOGS)
 	$(OPENROAD) flow/global_route.tcl > $(BACKEND_LOGS)/global_route.log
@@ -80,6 +80,18 @@ $(BACKEND_STAMPS)/final.sha: $(BACKEND_DIR)/eco.odb FORCE | $(BACKEND_STAMPS)
 
 $(BACKEND_DIR)/final.gds: $(BACKEND_STAMPS)/final.sha | $(BACKEND_LOGS)
 	PYTHON_EXE=$(KLAYOUT_PYTHON) $(OPENROAD) flow/final.tcl > $(BACKEND_LOGS)/final.log
+
+# ESTIMATE CORRELATION
+# Setup slack at every bank input on the global-route stage's estimate and on the extraction
+# that the ECO starts from, and the worst paths side by side.
+bank-correlation: $(BACKEND_DIR)/eco.odb | $(BACKEND_LOGS)
+	BANK_PATHS=estimate BANK_PATHS_OUT=$(BACKEND_DIR)/bank_paths_estimate.txt \
+	  $(OPENROAD) flow/bank_paths.tcl > $(BACKEND_LOGS)/bank_paths_estimate.log
+	BANK_PATHS=extracted BANK_PATHS_OUT=$(BACKEND_DIR)/bank_paths_extracted.txt \
+	  $(OPENROAD) flow/bank_paths.tcl > $(BACKEND_LOGS)/bank_paths_extracted.log
+	$(SYSTEM_PYTHON) scripts/bank_correlation.py $(BACKEND_DIR)/bank_paths_estimate.txt \
+	  $(BACKEND_DIR)/bank_paths_extracted.txt > $(BACKEND_DIR)/bank_correlation.txt || status=1; \
+	cat $(BACKEND_DIR)/bank_correlation.txt; exit $${status:-0}
 
 # OWN CHECKS
 check-topmetal2: $(BACKEND_DIR)/final.gds

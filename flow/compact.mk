@@ -56,6 +56,7 @@ compact-signoff: compact-views
 	FLOW_LEVEL_CONFIG=$(COMPACT_SETTINGS) $(OPENROAD) -python scripts/spare_report.py $(COMPACT_BACKEND)/final.odb || status=1; \
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(COMPACT_BACKEND)/final.gds || status=1; \
 	$(COMPACT_MAKE) check-clock-slew || status=1; \
+	$(COMPACT_MAKE) bank-correlation || status=1; \
 	$(SYSTEM_PYTHON) scripts/check_views.py $(COMPACT_DIR)/views --backend $(COMPACT_BACKEND) --signoff $(COMPACT_SIGNOFF_OUT) \
 	  --signoff-config $(COMPACT_CONFIG) || status=1; \
 	$(COMPACT_MAKE) checksums || status=1; \

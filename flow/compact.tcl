@@ -21,11 +21,14 @@ set fp_sram_row_key bank
 set fp_sram_orients {R0 MX R0 MX}
 set fp_west_columns 2
 set fp_south_min 200.0
-set fp_row_channel 64.26             ;# 17 rows; the row grid rounds each gap up
+set fp_row_channel 71.82             ;# 19 rows; the row grid rounds each gap up
 set fp_back_gap 7.56
 set fp_channel_density 0.25
 
 # PINS
+# The clock and reset pins sit in the middle of the south edge, equally far from the banks
+# at the two ends of the upper channel.
+set pins_south_middle {clk_sys rst_sys_n}
 
 # POWER GRID
 
@@ -40,6 +43,18 @@ set place_routability_driven 0
 set place_bank_driver_rows {3 4}     ;# the facing bank takes the rows beyond them
 
 # SPARES
+
+# GLOBAL ROUTE
+# Fitted to sign-off's extraction of release 1.2's routed database (run trunk-09) over 12,720
+# signal nets, on routed lengths. The platform's values have 1.5 to 6 times the extracted
+# resistance on Metal2 to Metal5 (Saffron-DBG specification, section Estimate correlation).
+set route_layer_rc {
+  Metal2 0.439E-03 1.58E-04
+  Metal3 0.441E-03 1.91E-04
+  Metal4 0.437E-03 1.70E-04
+  Metal5 0.440E-03 1.82E-04
+}
+set route_trunk_load_pf 0.08
 
 # DECAP
 

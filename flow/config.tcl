@@ -79,6 +79,8 @@ set pins_south {clk_sys rst_sys_n bus_* mbox_* halt}
 set pins_east {dma_freeze timer_freeze}
 set pins_north {jtag_*}
 set pins_west {test_mode scan_en scan_in* scan_out*}
+set pins_south_middle {}             ;# south pins held to the middle of the edge
+set pins_middle_width 60.0           ;# um of edge that they share
 
 # POWER GRID
 set pdn_followpin_width 0.44
@@ -128,6 +130,14 @@ set spare_reach_step 10.0            ;# um taken off the reach while the groups 
 set spare_site_pitch 20.0            ;# um between candidate group sites
 set spare_min_pitch 60.0             ;# um between group centres
 set spare_revision_bits 4            ;# tie pairs u_tap.u_revision_<n>
+
+# GLOBAL ROUTE
+# Layer resistance and capacitance per um at typical for the global-route estimate, and the
+# load above which a buffer on a trunk to the bank input drivers is restored to the driver
+# size after area recovery. Empty and zero keep the platform's correlation with the fitted
+# Metal5 capacitance, and no restoring.
+set route_layer_rc {}
+set route_trunk_load_pf 0.0
 
 # DECAP
 # Capacitance of each decap cell in fF, from an ngspice AC analysis of the kit's cell netlists

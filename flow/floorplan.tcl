@@ -140,8 +140,10 @@ proc pin_channel {row} {
 # signal into a bank whose pins do not face the logic south of the band climbs the central
 # channel on Metal2 and Metal4. Its input nets are counted from the netlist, ties left out,
 # with one read word coming back. At the mouth of each row channel, the nets of the banks
-# that face it on that side of the central channel run east and west on Metal3 and Metal5,
-# with Metal5 over those banks as well, and each bank's read word leaves the same way.
+# that face it on that side of the central channel run east and west on Metal3 and Metal5
+# inside the channel, and each bank's read word leaves the same way. Metal5 over the banks
+# does not count, because a net there has no way down to a pin. A mouth that needs more
+# than its tracks overflows in global routing.
 set upper_inputs [dict create]
 set mouth_inputs [dict create]
 set mouth_banks [dict create]
@@ -184,19 +186,15 @@ if {$channel_fill > $fp_channel_fill_max} {
 }
 report_line [format "channel track use        %10.0f %%  (limit %.0f%%)" [expr {100 * $channel_fill}] [expr {100 * $fp_channel_fill_max}]]
 
-# The macro grid's two Metal5 stripes in each pitch close that share of Metal5 over a bank.
-set bank_metal5_open [expr {1 - 2 * $pdn_macro_stripe_width / $pdn_macro_stripe_pitch}]
 foreach mouth [lsort [dict keys $mouth_banks]] {
   lassign $mouth channel side
   set banks [llength [dict get $mouth_banks $mouth]]
-  set rows_facing [expr {$channel + 1 < $fp_sram_rows && [pin_channel [expr {$channel + 1}]] == $channel ? 2 : 1}]
   set nets [expr {[dict size [dict get $mouth_inputs $mouth]] + $banks * $word_bits}]
-  set tracks [expr {(floor([row_gap $channel] / $fp_track_y) * 2 + $rows_facing * floor($sram_height / $fp_track_y) * $bank_metal5_open) \
-    * (1 - $fp_layer_adjustment)}]
+  set tracks [expr {floor([row_gap $channel] / $fp_track_y) * 2 * (1 - $fp_layer_adjustment)}]
   set fill [expr {$nets / $tracks}]
   report_line [format "row channel %d %-4s mouth %6d nets (%d banks' inputs and read words), %.0f tracks on Metal3 and Metal5, %.0f %%" \
     $channel $side $nets $banks $tracks [expr {100 * $fill}]]
-  if {$fill > $fp_channel_fill_max} {
+  if {$fill > 1.0} {
     close $report
     error "row channel $channel cannot carry its $nets nets at its $side mouth"
   }
@@ -243,6 +241,8 @@ set channel_left [expr {[lindex $column_x [expr {$fp_west_columns - 1}]] + $sram
 set channel_right [lindex $column_x $fp_west_columns]
 report_line [format "central channel          %10.2f to %.2f um  (%.2f um)" $channel_left $channel_right [expr {$channel_right - $channel_left}]]
 report_line [format "SRAM band                %10.2f to %.2f um  (%.2f um)" $band_bottom $core_top [expr {$core_top - $band_bottom}]]
+report_line [format "south region rows        %10.2f to %.2f um  (%.2f um)" $core_bottom [expr {$band_bottom - $fp_sram_halo}] \
+  [expr {$band_bottom - $fp_sram_halo - $core_bottom}]]
 
 foreach inst $macros {
   set name [$inst getName]
@@ -293,7 +293,15 @@ set north_region "top:[expr {$channel_left + 20}]-[expr {$channel_right - 20}]"
 set side_top [expr {$band_bottom - 2 * $fp_sram_halo}]
 set east_region "right:[expr {$core_bottom + 20}]-$side_top"
 set west_region "left:[expr {$core_bottom + 20}]-$side_top"
-set_io_pin_constraint -pin_names [port_names $pins_south] -region $south_region
+set south_names [port_names $pins_south]
+if {[llength $pins_south_middle]} {
+  set middle_names [port_names $pins_south_middle]
+  set south_names [lmap name $south_names {expr {$name in $middle_names ? [continue] : $name}}]
+  set middle_x [expr {$die_width / 2}]
+  set_io_pin_constraint -pin_names $middle_names \
+    -region "bottom:[expr {$middle_x - $pins_middle_width / 2}]-[expr {$middle_x + $pins_middle_width / 2}]"
+}
+set_io_pin_constraint -pin_names $south_names -region $south_region
 set_io_pin_constraint -pin_names [port_names $pins_north] -region $north_region
 set_io_pin_constraint -pin_names [port_names $pins_east] -region $east_region
 set_io_pin_constraint -pin_names [port_names $pins_west] -region $west_region

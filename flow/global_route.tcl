@@ -21,17 +21,9 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.1
 
-# METAL5 CAPACITANCE
-# The platform's correlation gives Metal5 0.086 fF/um, fitted on small blocks that hardly
-# use it. Here long nets run side by side on Metal5, and sign-off's extraction of the routed
-# design gives 0.18 fF/um, as on Metal2 to Metal4. With the correlated value the global-route
-# estimate read such nets at half their load, so repair left a nor4_1 on a 190 um Metal5 net
-# and the routed database started the ECO at -0.78 ns.
-set route_metal5_capacitance 1.83E-04     ;# pF/um at typical, fitted to run tree-01's extraction
-foreach corner {slow fast} {
-  set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051E-04 \
-    -capacitance [expr {$route_metal5_capacitance * [dict get $corner_cap_scale $corner]}]
-}
+# LAYER RC
+source flow/route_parasitics.tcl
+set_route_parasitics
 
 # SLEW REPAIR BY SLACK
 # The nets whose pins exceed the current max_transition and whose drivers' worst setup slack at
@@ -123,6 +115,42 @@ repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 # pass mends what the recovery and the repair cost (-0.039 ns on two endpoints there).
 set_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 repair_timing -recover_power 100 -setup_margin $route_setup_margin
+
+# BANK TRUNK DRIVERS
+# The recovery leaves buf_1 on the trunks to the bank input drivers, at 0.8 to 1.6 ns of
+# slew. Those trunks run side by side in the channels and over the banks, and extract up to
+# 20% above the estimate, which a buf_1 turns into up to 0.17 ns a stage (A_ADDR[8] in run
+# trunk-09). A trunk buffer that drives more than route_trunk_load_pf goes back to the bank
+# driver's size.
+if {$route_trunk_load_pf > 0} {
+  set trunk_cell [lindex [get_lib_cells */$place_bank_input_driver] 0]
+  set trunk_buffers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        if {![regexp {^sg13g2_buf_(\d+)$} [[$source getMaster] getName] -> size]} break
+        set timing_net [sta::find_net [$net getName]]
+        if {$timing_net eq "NULL" || $timing_net eq ""} {
+          error "bank trunk drivers: the timer has no net [$net getName]"
+        }
+        if {$size < 4 && [sta::Net_capacitance $timing_net [sta::find_scene slow] max] > $route_trunk_load_pf * 1e-12} {
+          dict set trunk_buffers [$source getName] 1
+        }
+        set net [[$source findITerm A] getNet]
+      }
+    }
+  }
+  foreach name [lsort [dict keys $trunk_buffers]] {
+    replace_cell [get_cells $name] $trunk_cell
+  }
+  puts "bank trunk drivers: [dict size $trunk_buffers] restored to [get_name $trunk_cell]"
+}
 unset_case_analysis [get_ports scan_en]
 set_max_transition $route_recovery_slew [current_design]
 repair_design -slew_margin 0 -cap_margin 10
