@@ -539,7 +539,9 @@ named ``+test=`` value.
      - ``clk_sys`` and ``rst_sys_n`` are held to the middle 60 um of the south edge
        (``pins_south_middle``). In run compact-03 ``clk_sys`` sits at 846 um and the farthest
        bank clock pin is 1,645 um from it.
-     - run compact-03: clock tree report (skew, delay cells, idle power)
+     - runs compact-03 and compact-04: clock tree report. Run compact-03 found 0.626 ns, from
+       two banks whose clock pins came out early on the extracted wires, and the ECO's bank
+       clock step of run compact-04 brought it to 0.438 ns with 237 delay cells
    * - 46
      - The plan said that global placement may fill a row channel to 25%, while run compact-02's
        channels held 50.9% at placement: the registers at the pins, the bank drivers, 1,051

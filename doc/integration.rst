@@ -494,6 +494,64 @@ The first two copies were made from route-02's views, the third from release 1.0
 error, three times, failed ``make handoff`` in run release-1.0's first attempt, when each mode
 had one SDC for all three corners.
 
+Compact die
+-----------
+
+Release 2.0 is a second die of the same function, the level ``saffron_dbg_compact``, for a
+smaller slot (Saffron-DBG specification, section Compact floorplan). Its netlist is release
+1.3's, so the ports, their functions and budgets, the clocks, resets, modes, test access and
+the IDCODE are those of release 1.3: ``IDCODE`` defaults to 0x2000_0001 with version 2 in the
+tie pairs, and chip integration tells the two dies apart by the ``IDCODE`` parameter alone.
+Everything above holds for it, except the figures that come from a layout, which this section
+gives from the compact level's final database (run compact-04, in the working tree, not yet a release run). Its hand-off
+views are in ``build/compact/views`` and carry the same names as release 1.3's.
+
+* Outline: 1,752.00 x 1,168.02 um (2,046,371 um2, 85% of release 1.2's die), with the core
+  inset by 10.08 um east and west and 11.34 um north and south.
+* Pins, on the same edges as before: 147 on the south edge between 20.6 and 1,496.6 um from
+  the west corner, with ``clk_sys`` at 846.2 um and ``rst_sys_n`` at 903.8 um, the six JTAG
+  pins on the north edge between 949.4 and 1,268.6 um, the freezes on the east edge at 211.7
+  and 213.8 um from the south corner, and the 18 DFT ports on the west edge between 178.1 and
+  213.8 um. The abstract gives every position.
+* Supply: five TopMetal1 bars per rail as before, 340.4 x 7.71 um, at y 1,159.31 to
+  1,167.02 um on the north edge and 1.00 to 8.71 um on the south edge.
+
+  ==============  ====  =====  ======================  ===========
+  pin             rail  edge   x extent (um)           centre x
+  ==============  ====  =====  ======================  ===========
+  VDD_north_0     VDD   north  5.000 to 345.400        175.20
+  VSS_north_1     VSS   north  355.400 to 695.800      525.60
+  VDD_north_2     VDD   north  705.800 to 1,046.200    876.00
+  VSS_north_3     VSS   north  1,056.200 to 1,396.600  1,226.40
+  VDD_north_4     VDD   north  1,406.600 to 1,747.000  1,576.80
+  VSS_south_0     VSS   south  5.000 to 345.400        175.20
+  VDD_south_1     VDD   south  355.400 to 695.800      525.60
+  VSS_south_2     VSS   south  705.800 to 1,046.200    876.00
+  VDD_south_3     VDD   south  1,056.200 to 1,396.600  1,226.40
+  VSS_south_4     VSS   south  1,406.600 to 1,747.000  1,576.80
+  ==============  ====  =====  ======================  ===========
+
+The figures that differ from release 1.2's die, from the compact level's sign-off and own
+reports:
+
+==========================================  =====================================================
+figure                                      compact die
+==========================================  =====================================================
+mean clock arrival after the ``clk_sys``    2.770, 1.717 and 1.124 ns at slow, typical and fast
+pin
+mean clock arrival after the ``jtag_tck``   1.341, 0.839 and 0.557 ns
+pin
+port registers about the mean               0.123 ns (sign-off's ``port_skew_ns``)
+worst port budget slack at slow             +0.064 ns at ``jtag_tdo``, every other port more
+static drop at the peak                     0.27% (3.21 mV) at sign-off's 45.7 mW, 0.52% scaled to
+                                            1.25 times the MBIST estimate of 70.6 mW
+decap in the free rows                      345.7 pF
+spare cells                                 756 logic cells in 54 groups, every logic cell within
+                                            127.3 um of a group; the spare map is among the views
+==========================================  =====================================================
+
+The same procedure for metal-only fixes applies, with the compact level's own spare map.
+
 What is open
 ------------
 

@@ -859,8 +859,9 @@ name ``saffron_dbg_eco``.
 The final stage only renames nets that share a cell's name and connects supply pins, so it
 adds, removes and moves no cell. The sign-off configuration holds that with its ``[frozen]``
 table against release 1.2's final database and with goals of zero cells added, removed,
-moved and resized. It shares the limits and ``signoff/saffron_dbg.common.toml`` (macros,
-modes, ports, scan, power, structure and crossings) with release 1.2's configuration.
+moved and resized. It shares the limits, ``signoff/saffron_dbg.common.toml`` (macros,
+modes, ports, scan, structure and crossings) and ``signoff/saffron_dbg.power.toml`` (the
+feed points of release 1.2's die) with release 1.2's configuration.
 
 The bench opens its test cases by a path from the root of the checkout, so ``tests/cases`` is
 not copied and the patched ``design.json`` names the checkout's folder. The patch does not
@@ -931,3 +932,47 @@ view check                          PASS against release 1.2's sign-off reports 
 
 The power script read sign-off's report of release 1.2 for its IR scaling, and the sign-off
 command was not run on the whole level, so these figures say nothing about the ECO itself.
+
+Compact level
+-------------
+
+Release 2.0 is the compact die, ``saffron_dbg_compact`` (Saffron-DBG specification, section
+Compact floorplan). Its netlist comes from the ECO level's patched copy of the RTL, and
+``flow/compact.mk`` builds it in ``build/compact`` by running the top Makefile again with
+``LEVEL_CONFIG=flow/compact.tcl`` and the level's own folders. ``flow/config.tcl`` sources
+that file last, so every stage script, and every own check that reads the flow's settings,
+sees the compact settings in that make. Each stage is stamped with the sections of both
+files, and release 1.2's stamps are those of release 1.3.
+
+========================  ======================================================================
+target                    result
+========================  ======================================================================
+``compact-place``         synthesis to placement, the reports, ``runs/compact_placed.png``, the
+                          floorplan check and the global route of the placement
+``compact-ci-flow``       the flow through global placement, the placement and floorplan checks
+                          and sign-off's early run, in ``make ci``
+``compact-global-route``  the back end through the global-route stage
+``compact-backend``       the back end to ``final.gds`` and the TopMetal2 check
+``compact-views``         the hand-off views in ``build/compact/views``
+``compact-signoff``       sign-off of ``signoff/saffron_dbg_compact.toml`` into
+                          ``build/signoff/saffron_dbg_compact``, then every own check
+========================  ======================================================================
+
+``make signoff`` runs the compact level beside release 1.2's level and its ECO level, each
+at its own thread count (eight and seven). The own checks are release 1.2's, on the level's
+folders, and the estimate correlation below.
+
+Estimate correlation
+~~~~~~~~~~~~~~~~~~~~
+
+``make bank-correlation`` (in ``flow/backend.mk``) times every bank input pin twice, setup
+at slow in func. One session reads the global-route database on the stage's own estimate,
+through ``flow/route_parasitics.tcl`` as the stage does. The other reads the routed database
+that the ECO starts from (``eco/start.odb``) on its extraction with sign-off's rules.
+``scripts/bank_correlation.py`` then lists the ten worst pins on the extraction with both
+slacks, and fails when one of them differs by more than 0.05 ns or when a pin is timed in one
+database only. On release 1.2's build (run trunk-09) it fails, as it must::
+
+    u_buffer.u_bank_0_0.u_macro/A_ADDR[8]                  0.229    -0.228     -0.457
+    all 1056 bank inputs: difference -0.479 to +0.771 ns, mean +0.034 ns
+    bank_correlation: the 10 worst bank paths differ by up to 0.479 ns, limit 0.050 ns: FAIL

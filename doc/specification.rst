@@ -1003,7 +1003,13 @@ report and from run compact-03, which placed the die and routed the placement gl
   overflow and reads -0.28 ns at a packer staging register and -0.24 ns at a trigger counter,
   before any repair on routed wires.
 * Clock trees: the farthest bank clock pin is 1,645 um from the ``clk_sys`` pin along the
-  axes (release 1.2: 1,845 um). The trees keep release 1.2's structure and targets.
+  axes (release 1.2: 1,845 um). The trees keep release 1.2's structure and targets. On the
+  extracted wires of run compact-03 the clock pins of banks 2_3 and 2_1 came out 0.2 to
+  0.3 ns earlier than the tree step's estimate put them, 0.626 ns ahead of the latest
+  register. The compact level's ECO therefore begins, after its electrical step, with a
+  step that puts ``sg13g2_buf_2`` stages at any bank clock pin more than 0.45 ns ahead of the
+  latest register at slow, one for each 0.09 ns, and lets the hold step after it repair the
+  banks' inputs (run compact-04: four buffers, skew 0.438 ns).
 * Power grid: release 1.2's grid on the new outline, 23 pairs of TopMetal1 straps. An MX bank
   keeps its ``VDD!`` band at its north edge, where the Metal5 VDD stripes at 157 and 179 um from
   its south edge cross it, so the macro grid needs no change, and every bank gets the same

@@ -83,14 +83,16 @@ $(BACKEND_DIR)/final.gds: $(BACKEND_STAMPS)/final.sha | $(BACKEND_LOGS)
 
 # ESTIMATE CORRELATION
 # Setup slack at every bank input on the global-route stage's estimate and on the extraction
-# that the ECO starts from, and the worst paths side by side.
+# that the ECO starts from, and the worst paths side by side. A level names its own key in
+# signoff/pending.
+BANK_CORRELATION_KEY := bank_correlation
 bank-correlation: $(BACKEND_DIR)/eco.odb | $(BACKEND_LOGS)
 	BANK_PATHS=estimate BANK_PATHS_OUT=$(BACKEND_DIR)/bank_paths_estimate.txt \
 	  $(OPENROAD) flow/bank_paths.tcl > $(BACKEND_LOGS)/bank_paths_estimate.log
 	BANK_PATHS=extracted BANK_PATHS_OUT=$(BACKEND_DIR)/bank_paths_extracted.txt \
 	  $(OPENROAD) flow/bank_paths.tcl > $(BACKEND_LOGS)/bank_paths_extracted.log
 	$(SYSTEM_PYTHON) scripts/bank_correlation.py $(BACKEND_DIR)/bank_paths_estimate.txt \
-	  $(BACKEND_DIR)/bank_paths_extracted.txt > $(BACKEND_DIR)/bank_correlation.txt || status=1; \
+	  $(BACKEND_DIR)/bank_paths_extracted.txt --key $(BANK_CORRELATION_KEY) > $(BACKEND_DIR)/bank_correlation.txt || status=1; \
 	cat $(BACKEND_DIR)/bank_correlation.txt; exit $${status:-0}
 
 # OWN CHECKS

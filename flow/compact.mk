@@ -10,7 +10,8 @@ COMPACT_BACKEND := $(COMPACT_DIR)/backend
 COMPACT_MAKE = $(MAKE) LEVEL_CONFIG=$(COMPACT_SETTINGS) FLOW_DIR=$(COMPACT_DIR)/flow \
   BACKEND_DIR=$(COMPACT_BACKEND) VIEWS_DIR=$(COMPACT_DIR)/views SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
   SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) CHECKSUMS=$(COMPACT_DIR)/checksums.txt \
-  PLACED_IMAGE=runs/compact_placed.png ROUTED_IMAGE=runs/compact_routed.png RTL_FILES="$(ECO_RTL_FILES)"
+  PLACED_IMAGE=runs/compact_placed.png ROUTED_IMAGE=runs/compact_routed.png BANK_CORRELATION_KEY=compact_bank_correlation \
+  RTL_FILES="$(ECO_RTL_FILES)"
 
 .PHONY: compact-place compact-ci-flow compact-global-route compact-backend compact-views compact-image compact-signoff
 

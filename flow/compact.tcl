@@ -59,3 +59,6 @@ set route_trunk_load_pf 0.08
 # DECAP
 
 # ECO
+# Run compact-03 left the clock pins of banks 2_3 and 2_1 0.626 and 0.519 ns ahead of the
+# latest register on the extracted wires, so the step that pads bank clocks runs first.
+set eco_steps {electrical bank_clock setup hold electrical}

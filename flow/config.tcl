@@ -156,6 +156,8 @@ set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 set eco_antenna_rounds 6
 set eco_tolerance_ns 0.01            ;# slack lost in another class that still counts as equal
+set eco_skew_target 0.45             ;# ns at slow from a bank clock pin to the latest register
+set eco_clock_pad_stage 0.09         ;# ns at slow of one sg13g2_buf_2 at a bank clock pin
 
 # LEVEL
 # A derivative level keeps these settings and overrides some in a file of its own, named by

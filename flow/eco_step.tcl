@@ -186,6 +186,54 @@ proc upsize_over_capacitance {} {
   puts "upsize_over_capacitance: $upsized drivers upsized"
 }
 
+# BANK CLOCK PADDING
+# The bank clock pins lead the registers on purpose (the tree step's bank lead), but a bank
+# whose branch comes out faster on the extracted wires than on the tree's estimate leads by
+# more than the skew target allows. Such a bank's clock pins get buffers of their own, at the
+# pins, until it lies within the target of the latest register at slow.
+proc pad_bank_clocks {skew_ns stage_ns} {
+  sta::worst_slack -max
+  set latest -1e9
+  foreach pin [register_clock_pins clk_sys] {
+    set arrival [clock_arrival $pin slow]
+    if {$arrival ne ""} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  set floor [expr {$latest - $skew_ns}]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend banks [$inst getName]
+    }
+  }
+  set padded 0
+  foreach name [lsort $banks] {
+    set inst [$block findInst $name]
+    # The tree step may have put a buffer ahead of one of the two pins, so each is judged alone.
+    foreach pin_name {A_CLK A_BIST_CLK} {
+      set pin [get_pins $name/$pin_name]
+      set arrival [clock_arrival $pin slow]
+      if {$arrival eq ""} {
+        error "pad_bank_clocks: $name/$pin_name has no clock arrival"
+      }
+      if {$arrival >= $floor} continue
+      set stages [expr {int(ceil(($floor - $arrival) / $stage_ns))}]
+      set box [[$inst findITerm $pin_name] getBBox]
+      set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
+          -buffer_name bank_clock_pad -net_name bank_clock_pad
+      }
+      incr padded $stages
+      puts [format "pad_bank_clocks: %s/%s at %.3f ns, %d buffers toward %.3f ns" $name $pin_name $arrival $stages $floor]
+    }
+  }
+  puts [format "pad_bank_clocks: latest register %.3f ns, %d buffers" $latest $padded]
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
@@ -214,6 +262,9 @@ switch -- $step {
   hold {
     unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
     repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  bank_clock {
+    pad_bank_clocks $eco_skew_target $eco_clock_pad_stage
   }
   default {
     error "unknown eco step $step"

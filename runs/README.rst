@@ -303,6 +303,52 @@ macros) with its utilization, or the routed cell area.
      - 0
      - 0 (kit deck), 0 router violations, on both levels
      - 559,949 um2 of cells on both levels, 34 nets rerouted
+   * - `compact-01 <compact-01.rst>`_
+     - compact die, global placement, failed (divergence after ten routability rounds; the
+       spare stage found cells beyond reach)
+     - none
+     - none
+     - none
+     - 0.194
+     - not routed
+     - none
+   * - `compact-02 <compact-02.rst>`_
+     - compact die to global route, stopped by the stage's bar (-0.124 ns after repair)
+     - +0.454 / -0.078 at placement; -0.124 at global route
+     - -0.226 at global route
+     - +0.004 (fast, global route)
+     - 0
+     - not routed
+     - 487,578 um2 of cells at placement (53.8% of the rows)
+   * - `compact-03 <compact-03.rst>`_
+     - compact die, whole flow, full sign-off (SIGNOFF FAIL on the record only; clock tree
+       report FAIL, clk_sys skew 0.626 ns; estimate correlation 0.196 ns)
+     - +0.064, func, slow, extracted
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations
+     - 555,901 um2 of cells (sign-off); die 2,046,371 um2
+   * - `compact-04 <compact-04.rst>`_
+     - compact die, ECO again on compact-03's routed database with the bank clock step, final
+       stage, views and full sign-off (SIGNOFF FAIL on the record only; every own check
+       passing, the estimate correlation pending)
+     - +0.064, func, slow, extracted
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations
+     - 555,970 um2 of cells (sign-off); die 2,046,371 um2
+   * - `rebuild-01 <rebuild-01.rst>`_
+     - clean clone of 246c04d, release 1.2's level and the ECO level from an empty build folder
+       (SIGNOFF PASS on each, every own check passing, every stage checksum equal to
+       release-1.3's)
+     - +0.170 / +0.149 (ECO level), func, slow, extracted
+     - 0
+     - +0.030 / +0.031 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations, on both levels
+     - 559,949 um2 of cells on both levels
    * - `tap-fence <tap-fence.rst>`_
      - global placement, failed
      - none
@@ -312,8 +358,9 @@ macros) with its utilization, or the routed cell area.
      - not routed
      - none
 
-The placed layout picture, ``placed.png``, is written by ``make image`` from the placed
-database (cells blue, flops green, clock gates red, macros yellow, blockages hatched,
+The compact die's pictures, ``compact_placed.png`` and ``compact_routed.png``, are drawn the
+same way from its own databases. The placed layout picture, ``placed.png``, is written by
+``make image`` from the placed database (cells blue, flops green, clock gates red, macros yellow, blockages hatched,
 TopMetal1 straps and edge bars red outlines, pins black).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. The sign-off command

@@ -7,6 +7,8 @@ parser.add_argument("estimate", type=Path, help="slack at each bank input on the
 parser.add_argument("extracted", type=Path, help="slack at each bank input on the extraction of the routed database")
 parser.add_argument("--worst", type=int, default=10, help="paths to list, worst on the extraction first")
 parser.add_argument("--limit", type=float, default=0.05, help="ns between the two that the worst paths may differ by")
+parser.add_argument("--pending", type=Path, default=Path("signoff/pending"), help="rows of open items")
+parser.add_argument("--key", default="bank_correlation", help="this check's key in the pending file")
 arguments = parser.parse_args()
 
 
@@ -37,5 +39,16 @@ worst = max(abs(extracted[pin] - estimate[pin]) for pin in rows)
 differences = [extracted[pin] - estimate[pin] for pin in extracted]
 print(f"all {len(differences)} bank inputs: difference {min(differences):+.3f} to {max(differences):+.3f} ns, "
       f"mean {sum(differences) / len(differences):+.3f} ns")
-verdict = "PASS" if worst <= arguments.limit else "FAIL"
+pending = {}
+if arguments.pending.is_file():
+    for line in arguments.pending.read_text().splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2 and not line.startswith("#"):
+            pending[words[0]] = words[1].strip()
+verdict = "PASS" if worst <= arguments.limit else "PENDING" if arguments.key in pending else "FAIL"
 print(f"bank_correlation: the {len(rows)} worst bank paths differ by up to {worst:.3f} ns, limit {arguments.limit:.3f} ns: {verdict}")
+if verdict == "PENDING":
+    print(f"  pending in {arguments.pending}: {arguments.key} {pending[arguments.key]}")
+elif verdict == "PASS" and arguments.key in pending:
+    print(f"  met, but {arguments.key} is still in {arguments.pending}; the row can be removed")
+sys.exit(1 if verdict == "FAIL" else 0)

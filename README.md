@@ -7,30 +7,46 @@ two-level trigger sequencer and an 8x8 cross-trigger matrix that halts the CPU a
 and timers, and writes a compressed trace into twelve 512x32 SRAMs. A host reaches it over
 JTAG and the CPU through a mailbox window on its own bus.
 
-<img src="runs/backend_routed.png" width="480" alt="routed layout">
+It is built as two dies of the same function. Release 1.2's die, 1,892.64 x 1,273.86 um,
+carries release 1.3, a metal-only change of it. The compact die of release 2.0,
+1,752.00 x 1,168.02 um (85% of the area), is the same netlist laid out anew for a smaller slot,
+as its own level `saffron_dbg_compact`.
 
-The picture is the routed design of release 1.2 (run trunk-09), whose cells, placement and
-clock tree release 1.3 keeps: the SRAM band in the north, the logic south of it, the TAP at
-the north end of the central channel. White boxes mark the 70 spare cell groups and green
-boxes the four revision tie pairs. `runs/eco_revision_2.png` and `runs/eco_revision_2_zoom.png`
-draw release 1.3's change on its own database (run rev2-02, whose database is release-1.3's to
-the bit), the 34 rerouted nets in red and the seven spares in use in blue, and
-`runs/clock_tree.png` draws the two clock trees.
+<img src="runs/backend_routed.png" width="400" alt="routed layout of release 1.2's die"> <img src="runs/compact_routed.png" width="370" alt="routed layout of the compact die">
 
-**Status: release 1.3 (commit 56769e5), signed off.** Release 1.3 is release 1.2 with one
-metal-only change: the ID register reads its version from the same four tie nets as IDCODE, and
-the version is 2 (IDCODE 0x2000_0001, ID 0x0002_040C). The change is a script on the rebuilt
-final database of 1.2, with its RTL and bench change as a patch in `eco/`, and it has its own
-sign-off configuration with a `[frozen]` table (Saffron-DBG release 1.3 metal change). On a
-clean clone built from an empty folder (run release-1.3), `make signoff` rebuilt release 1.2's
-level, whose 24 stage checksums equal release-1.2b's, and gave SIGNOFF PASS on both levels with
-every own check passing on each: no cell added, removed, moved or resized, 34 nets rerouted,
-seven spares used, setup +0.149 ns and hold +0.031 ns. `signoff run --release` then gave
-SIGNOFF PASS on both levels, each with the record check passing 27 of 27 against the run's own
-committed record (`runs/release-1.3.rst`). LOCK PASS holds in the working tree, where run
-rev2-02 built the ECO level again with the same stage checksums and gave SIGNOFF PASS with the
-lock and record checks passing. CI passed on a fresh clone of 56769e5 with an empty home folder
-in 13.4 minutes.
+The pictures are drawn to the same scale. On the left is the routed design of release 1.2 (run
+trunk-09), whose cells, placement and clock tree release 1.3 keeps: the SRAM band in the north,
+the logic south of it, the TAP at the north end of the central channel. On the right is the
+compact die (run compact-04): three bank columns of one segment each and four bank rows in
+facing pairs, with the logic in the south region and the column between the banks. White boxes
+mark the spare cell groups and green boxes the four revision tie pairs, and decap fills the
+free rows (blue). `runs/eco_revision_2.png` and `runs/eco_revision_2_zoom.png` draw release
+1.3's change on its own database, and `runs/clock_tree.png` draws release 1.2's two clock trees.
+
+**Status: release 1.3 (commit 56769e5) is signed off. Release 2.0, the compact die, is not
+signed off yet.** Release 1.3 is release 1.2 with one metal-only change: the ID register reads
+its version from the same four tie nets as IDCODE, and the version is 2 (IDCODE 0x2000_0001,
+ID 0x0002_040C). On a clean clone built from an empty folder (run release-1.3), `make signoff`
+rebuilt release 1.2's level, whose 24 stage checksums equal release-1.2b's, and gave SIGNOFF
+PASS on both levels with every own check passing on each, and `signoff run --release` passed
+on both, each with the record check 27 of 27.
+
+The compact die (run compact-04, in the working tree) passed every sign-off check on its own
+level, DRC, LVS, antenna, IR and timing in every mode and corner included, with setup
++0.064 ns and hold +0.032 ns, and its die of 2,046,371 um2 meets the goal of 2,050,000 um2.
+Sign-off's record check failed on it only because `runs/signoff.csv` had no row for the level
+yet. Every own check passed: clock gating 97.2%, X after reset, scan shift, idle 7.5% and
+watch-only 36.2% of full load, IR 0.52% scaled, MBIST on the netlist, clock tree report
+(clk_sys skew 0.438 ns after the ECO padded two banks' clock pins, 237 delay cells), spares,
+TopMetal2, clock slew and the views. The estimate correlation of its bank paths stays open
+(below). The release run on a clean clone, with `--record` and `--release` on all three levels,
+is still to be made.
+
+The stage scripts now read the compact level's own settings file, and release 1.2's level
+still rebuilds bit for bit: a clean clone of commit 246c04d rebuilt it from an empty folder
+(run rebuild-01) with all 24 stage checksums equal to release-1.3's and SIGNOFF PASS, and the ECO
+stage, whose scripts changed after that commit, gave its old checksum again in the working
+tree.
 
 ## Releases
 
@@ -119,41 +135,43 @@ release-1.3, against release 1.2's level of the same run.
 | spares | 2% idle, 150 um reach | 7 in use, 973 idle (3.29% of the logic cells) | 980 idle |
 | every other sign-off check and own check | pass | pass | pass |
 
-The table below gives release 1.2's level, which release 1.3 keeps. Figures of run trunk-09 at
-commit ee51baa, equal to the release runs' (every stage's checksum agrees), unless the row says
-otherwise.
+The table below gives release 1.2's level, which release 1.3 keeps, and the compact die of
+release 2.0 beside it. Release 1.2's figures are those of run trunk-09 at commit ee51baa, equal
+to the release runs' (every stage's checksum agrees), unless the row says otherwise. The
+compact die's are those of run compact-04 in the working tree, not yet of a release run, and
+it is held to the same limits and targets with its own outline goal.
 
-| target | limit | release 1.2 | release 1.1 |
-|---|---|---|---|
-| clk_sys and tck setup, slow corner, extracted, 5% OCV | 0 ns slack | +0.170 ns (func, mbist and shift) | +0.065 ns, +0.144 ns (shift) |
-| hold, slow, typical and fast | 0 ns slack | +0.030 ns at fast | +0.030 ns at fast |
-| clk_sys skew, func, slow, over registers and bank clock pins | 0.5 ns | 0.455 ns (bank clock pins 2.532 to 2.865 ns, registers to 2.987 ns) | 0.445 ns |
-| tck skew, func, slow, the TDO branch aside | 0.5 ns | 0.278 ns | 0.189 ns |
-| clock insertion delay, func, slow (earliest, mean, latest) | none; for the chip's tree | clk_sys 2.532, 2.742, 2.987 ns; tck 1.427, 1.546, 1.705 ns | clk_sys 2.250, 2.483, 2.695 ns; tck 1.212, 1.339, 1.401 ns |
-| delay cells in the final netlist | 300 at most | 249 (4,066 um2), none on a clock net | 230 |
-| standard-cell power, full load, watch-only, idle, MBIST (own power script, typical) | idle 15% and watch-only 40% of full load; release targets idle 2.14 mW, watch-only 38% | 24.15, 8.91 (36.9%), 1.85 (7.7%) and 14.57 mW; the clock trees take 47.1%, 53.0%, 63.2% and 57.2% | 23.98, 9.55 (39.8%), 3.10 (12.9%) and 14.07 mW; trees 45.8%, 55.4%, 78.4%, 55.8% |
-| cell area | release target: logic below 547,457 um2 | 543,599 um2 of logic cells, spares 15,241 um2, decap 282,324 um2 (own power script); sign-off's cell area 559,949 um2 | 547,457 um2 (sign-off); logic 545,833 um2 by the same count |
-| ECO start (routed database on sign-off's parasitics, slow) | none | -0.228 ns on 5 endpoints (four bank `A_ADDR[8]` pins), hold +0.013 ns, 2 capacitance and 2 fanout pins; closed by the ECO | -0.780 ns (4 endpoints), hold +0.029 ns, 1 capacitance and 6 fanout pins |
-| spare cells | 2% of the logic cells, every logic cell within 150 um of a group | 980 logic cells in 70 groups (3.31% of 29,606), farthest logic cell 121.0 um | none |
-| decap | stated | 22,696 cells, 786.5 pF, 17.5 uW of leakage at typical | none |
-| port registers about the mean clock arrival | 3% of the period or 500 ps, whichever is larger | 0.156 ns (sign-off's `port_skew_ns`) | 0.118 ns |
-| JTAG port budgets, from the TCK pin | 45% of the TCK period | met; `jtag_tdo` +0.170 ns, `jtag_tms` and `jtag_tdi` +1.200 ns at slow; TMS and TDI hold 23.944 ns at slow (final stage's report) | `jtag_tdo` +0.144 ns, `jtag_tdi` +1.146 ns |
-| bus, mailbox, halt and freeze budgets | 4.2, 3.7 and 3.3 ns | met (bus inputs +0.219 ns, `mbox_hrdata` +2.281 ns, `halt` +3.515 ns at slow) | met |
-| static IR drop at the peak | 2% of 1.2 V at 1.25 times the peak | 0.30% at sign-off's 46.5 mW; 0.57% scaled to 1.25 times the MBIST estimate of 71.5 mW | 0.31%; 0.60% scaled |
-| clock-pin slew at typical | 150 ps | 47.9 ps (sign-off); 121.3 ps at a bank's `A_CLK` (own check) | 54.1 ps; 123.9 ps |
-| slew, capacitance, fanout | the kit's and the SDC's limits | met | met |
-| equivalence with the synthesized netlist and the RTL | proved | passes | passes |
-| gate-level simulation, synthesized and final netlists | every run passes | 22 of 22 | 22 of 22 |
-| antenna, DRC and LVS | clean | clean (0 DRC, 0 router violations) | clean |
-| size | 27,000 cells, 1.5 times allowed | 20,272 cells synthesized | 20,222 |
-| outline | die at most 2,411,000 um2 | 1,892.64 x 1,273.86 um (2,410,958 um2) | same |
-| flops behind clock gates | 90% at least | 97.2% (4,348 of 4,471 flops; tied gates count as buffers; the 70 spare flops apart) | 97.2% |
-| match to halt, throughput, SRAM enables | 5 cycles; 1 transaction and 1 word a cycle; checked by simulation | 4 cycles; 1.0 and 1.0; passes in all 11 runs | same |
-| MBIST run length and fault classes | under 12,000 cycles; all detected | 11,268 cycles, passing on the routed netlist; 164 of 180 fault cases (16 a listed miss); `A_BIST_EN` changes only with its bank disabled | 11,268; 164 of 180 |
-| bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | 11 of 11; 98.4% and 97.0%; 26 of 30 and 19 of 20 (both runs of the release) | 11 of 11; 98.4%, 97.0%; 28 of 30, 19 of 20 |
-| scan shift, banks quiet in shift, no unknown output after reset | pass | pass on the routed netlist (8 chains, 4,471 flops; no bank clock edge and no bank enable in shift) | chains passed; banks clocked in every shift cycle |
-| hand-off views against sign-off | within a few ps | port paths 0.0 ps, clock-to-output within 1.8 ps, SDC registers 0.0 ps, spare map against the DEF | 0.0 ps, 3.3 ps |
-| TopMetal2 left to the chip | no shape | none | none |
+| target | limit | release 1.2 | compact die (run compact-04) | release 1.1 |
+| --- | --- | --- | --- | --- |
+| clk_sys and tck setup, slow corner, extracted, 5% OCV | 0 ns slack | +0.170 ns (func, mbist and shift) | +0.064 ns (func, mbist and shift, at the TDO output) | +0.065 ns, +0.144 ns (shift) |
+| hold, slow, typical and fast | 0 ns slack | +0.030 ns at fast | +0.032 ns at fast | +0.030 ns at fast |
+| clk_sys skew, func, slow, over registers and bank clock pins | 0.5 ns | 0.455 ns (bank clock pins 2.532 to 2.865 ns, registers to 2.987 ns) | 0.438 ns (bank clock pins from 2.568 ns, registers to 3.006 ns); 0.626 ns before the ECO's bank clock step (run compact-03) | 0.445 ns |
+| tck skew, func, slow, the TDO branch aside | 0.5 ns | 0.278 ns | 0.138 ns | 0.189 ns |
+| clock insertion delay, func, slow (earliest, mean, latest) | none; for the chip's tree | clk_sys 2.532, 2.742, 2.987 ns; tck 1.427, 1.546, 1.705 ns | clk_sys 2.568, 2.770, 3.006 ns; tck 1.266, 1.349, 1.404 ns | clk_sys 2.250, 2.483, 2.695 ns; tck 1.212, 1.339, 1.401 ns |
+| delay cells in the final netlist | 300 at most | 249 (4,066 um2), none on a clock net | 237, none on a clock net | 230 |
+| standard-cell power, full load, watch-only, idle, MBIST (own power script, typical) | idle 15% and watch-only 40% of full load; release targets idle 2.14 mW, watch-only 38% | 24.15, 8.91 (36.9%), 1.85 (7.7%) and 14.57 mW; the clock trees take 47.1%, 53.0%, 63.2% and 57.2% | 24.20, 8.76 (36.2%), 1.82 (7.5%) and 13.66 mW; the clock trees take 47.1%, 52.4%, 62.8% and 56.0% | 23.98, 9.55 (39.8%), 3.10 (12.9%) and 14.07 mW; trees 45.8%, 55.4%, 78.4%, 55.8% |
+| cell area | release target: logic below 547,457 um2 | 543,599 um2 of logic cells, spares 15,241 um2, decap 282,324 um2 (own power script); sign-off's cell area 559,949 um2 | 543,449 um2 of logic cells, spares 11,757 um2, decap 124,392 um2 (own power script); sign-off's cell area 555,970 um2 | 547,457 um2 (sign-off); logic 545,833 um2 by the same count |
+| ECO start (routed database on sign-off's parasitics, slow) | none | -0.228 ns on 5 endpoints (four bank `A_ADDR[8]` pins), hold +0.013 ns, 2 capacitance and 2 fanout pins; closed by the ECO | -0.256 ns on 7 endpoints (the configuration read mux), hold -0.038 ns, 7 fanout pins; closed by the ECO | -0.780 ns (4 endpoints), hold +0.029 ns, 1 capacitance and 6 fanout pins |
+| spare cells | 2% of the logic cells, every logic cell within 150 um of a group | 980 logic cells in 70 groups (3.31% of 29,606), farthest logic cell 121.0 um | 756 logic cells in 54 groups (2.55% of 29,690), farthest logic cell 127.3 um | none |
+| decap | stated | 22,696 cells, 786.5 pF, 17.5 uW of leakage at typical | 10,148 cells, 345.7 pF | none |
+| port registers about the mean clock arrival | 3% of the period or 500 ps, whichever is larger | 0.156 ns (sign-off's `port_skew_ns`) | 0.123 ns | 0.118 ns |
+| JTAG port budgets, from the TCK pin | 45% of the TCK period | met; `jtag_tdo` +0.170 ns, `jtag_tms` and `jtag_tdi` +1.200 ns at slow; TMS and TDI hold 23.944 ns at slow (final stage's report) | met; `jtag_tdo` +0.064 ns at slow | `jtag_tdo` +0.144 ns, `jtag_tdi` +1.146 ns |
+| bus, mailbox, halt and freeze budgets | 4.2, 3.7 and 3.3 ns | met (bus inputs +0.219 ns, `mbox_hrdata` +2.281 ns, `halt` +3.515 ns at slow) | met (sign-off's slack check in every mode and corner) | met |
+| static IR drop at the peak | 2% of 1.2 V at 1.25 times the peak | 0.30% at sign-off's 46.5 mW; 0.57% scaled to 1.25 times the MBIST estimate of 71.5 mW | 0.27% at sign-off's 45.7 mW; 0.52% scaled to 1.25 times the MBIST estimate of 70.6 mW | 0.31%; 0.60% scaled |
+| clock-pin slew at typical | 150 ps | 47.9 ps (sign-off); 121.3 ps at a bank's `A_CLK` (own check) | 143.7 ps (sign-off); 131.4 ps at a bank's `A_CLK` (own check) | 54.1 ps; 123.9 ps |
+| slew, capacitance, fanout | the kit's and the SDC's limits | met | met | met |
+| equivalence with the synthesized netlist and the RTL | proved | passes | passes | passes |
+| gate-level simulation, synthesized and final netlists | every run passes | 22 of 22 | 22 of 22 | 22 of 22 |
+| antenna, DRC and LVS | clean | clean (0 DRC, 0 router violations) | clean (0 DRC, 0 router violations) | clean |
+| size | 27,000 cells, 1.5 times allowed | 20,272 cells synthesized | 20,342 cells synthesized (release 1.3's netlist) | 20,222 |
+| outline | die at most 2,411,000 um2 | 1,892.64 x 1,273.86 um (2,410,958 um2) | goal 2,050,000 um2 at most: 1,752.00 x 1,168.02 um (2,046,371 um2) | same |
+| flops behind clock gates | 90% at least | 97.2% (4,348 of 4,471 flops; tied gates count as buffers; the 70 spare flops apart) | 97.2% (4,348 of 4,471) | 97.2% |
+| match to halt, throughput, SRAM enables | 5 cycles; 1 transaction and 1 word a cycle; checked by simulation | 4 cycles; 1.0 and 1.0; passes in all 11 runs | same bench, passes | same |
+| MBIST run length and fault classes | under 12,000 cycles; all detected | 11,268 cycles, passing on the routed netlist; 164 of 180 fault cases (16 a listed miss); `A_BIST_EN` changes only with its bank disabled | 11,268 cycles, passing on the routed netlist | 11,268; 164 of 180 |
+| bench, coverage, mutants | pass; 90%; 26 of 30 and 14 of 20 | 11 of 11; 98.4% and 97.0%; 26 of 30 and 19 of 20 (both runs of the release) | passes; 98.4% and 97.0%; 27 of 30 and 19 of 20 | 11 of 11; 98.4%, 97.0%; 28 of 30, 19 of 20 |
+| scan shift, banks quiet in shift, no unknown output after reset | pass | pass on the routed netlist (8 chains, 4,471 flops; no bank clock edge and no bank enable in shift) | pass on the routed netlist (8 chains, banks quiet in shift) | chains passed; banks clocked in every shift cycle |
+| hand-off views against sign-off | within a few ps | port paths 0.0 ps, clock-to-output within 1.8 ps, SDC registers 0.0 ps, spare map against the DEF | pass | 0.0 ps, 3.3 ps |
+| TopMetal2 left to the chip | no shape | none | none | none |
 
 The skew, delay-cell and power-share figures and the insertion delays come from the own clock
 tree report, which gives them for every clock, mode and corner and holds the release's power
@@ -166,23 +184,29 @@ workload.
 ## What is closed and what is open
 
 Closed: the specification, the interface specification and the review table (rows 34 to 41
-from release 1.3: the ID finding and the one-reviewer review of the change's plan); the RTL of
-every unit at full size; the testbench and reference model with coverage, mutants and the SRAM
-enable check; the MBIST fault-injection test; the flow from synthesis to GDS, rebuilt bit for
-bit from release 1.2's commit files; the metal-only change of release 1.3 as a script on that
-database, with its patch, its own sign-off configuration, its frozen check and goals, and every
-own check run on it; the hand-off views of both levels; releases 1.0, 1.1, 1.2 and 1.3. In
-release 1.3 the ID register and IDCODE read the same tie nets, the bench catches mutant 1, and
-review row 21 has its case.
+from release 1.3: the ID finding and the one-reviewer review of the change's plan; rows 42 to
+49: the one-reviewer review of the compact die's plan); the RTL of every unit at full size;
+the testbench and reference model with coverage, mutants and the SRAM enable check; the MBIST
+fault-injection test; the flow from synthesis to GDS, rebuilt bit for bit from release 1.2's
+commit files; the metal-only change of release 1.3 as a script on that database, with its
+patch, its own sign-off configuration, its frozen check and goals, and every own check run on
+it; the hand-off views of both levels; releases 1.0, 1.1, 1.2 and 1.3. For the compact die:
+its floorplan plan (Saffron-DBG specification, sections Compact floorplan and Estimate
+correlation), its settings file and make targets, its level in CI, and a whole run to sign-off
+in the working tree (run compact-04).
 
 Open:
-- Release 2.0, the compact die (level `saffron_dbg_compact`, `signoff/saffron_dbg_compact.toml`),
-  is in progress and not signed off. Its floorplan plan is in the specification (section
-  Compact floorplan), and `make compact-place` takes it through placement and the floorplan
-  check. Release 1.2's stage scripts read the derivative's own settings file
-  (`flow/compact.tcl`) through `flow/config.tcl`, and its floorplan, global placement, spare
-  and placement repair stages, rerun with the changed scripts, gave the same checksums as
-  release-1.2b.
+- Release 2.0, the compact die, is not signed off. Its sign-off and own checks have run in the
+  working tree only (run compact-04), and its figures are not yet recorded in
+  `runs/signoff.csv`, so sign-off's record check fails on it. The release run, on a clean clone
+  with an empty build folder, building the three levels side by side with `--record` and then
+  `--release` on each, has not been run.
+- On the compact die the global-route estimate and the extraction differ by up to 0.196 ns among
+  the ten worst bank paths, against about 0.05 ns, although all ten have 1.4 ns of slack or
+  more and the mean difference over every bank input is +0.028 ns (row
+  `compact_bank_correlation`, Saffron-DBG specification, section Estimate correlation). Its ECO
+  still starts at -0.256 ns, on the configuration read mux, whose weak buffers on long decode
+  nets read up to 0.5 ns worse extracted than estimated (`runs/compact-03.rst`).
 - MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
   apart, after three different attempts (MBIST coverage notes), row `mbist_word` of both levels.
 - Mutants 6, 25 and 28 (all modules) and 104 (control) survive on release 1.2's level, and 6,
@@ -233,29 +257,36 @@ OpenROAD, Verilator, Icarus Verilog 13 and the IHP SG13G2 PDK in `$PDK_ROOT`. `b
 every result and is not committed.
 
 ```
-make ci          # the test command: sign-off's lock, design, bench, coverage and mutants checks and
-                 # the bench of release 1.3's patched copy,
-                 # the MBIST fault-injection test, and the flow through global placement
-make             # synthesis to placement, reports, the layout picture and the floorplan check
-make signoff     # every stage to the GDS, the hand-off views, the sign-off command and the
-                 # project's own checks; SIGNOFF_RECORD=--record renews runs/signoff.csv
-make handoff     # every hand-off view from the final database, then the view check against
-                 # sign-off's reports of it (after make signoff)
-make eco-signoff # release 1.3's level alone: the patched copy, its synthesis, the change script
-                 # on release 1.2's final database, its final stage, views, sign-off and own checks
-make eco-bench   # sign-off's design and bench checks on the patched copy (part of make ci)
+make ci              # the test command: sign-off's lock, design, bench, coverage and mutants checks
+                     # and the bench of release 1.3's patched copy, the MBIST fault-injection test,
+                     # and the flow through global placement of both dies, side by side
+make                 # synthesis to placement of release 1.2's die, reports, the layout picture and
+                     # the floorplan check
+make signoff         # every level to the GDS, the hand-off views, the sign-off command and the
+                     # project's own checks; SIGNOFF_RECORD=--record renews runs/signoff.csv
+make handoff         # every hand-off view from the final database, then the view check against
+                     # sign-off's reports of it (after make signoff)
+make eco-signoff     # release 1.3's level alone: the patched copy, its synthesis, the change script
+                     # on release 1.2's final database, its final stage, views, sign-off and own checks
+make eco-bench       # sign-off's design and bench checks on the patched copy (part of make ci)
+make compact-place   # the compact die through placement, its picture, floorplan check and a global
+                     # route of the placement
+make compact-signoff # the compact die's level alone, to its views, sign-off and own checks
 ```
 
-`make signoff` runs release 1.2's level and then release 1.3's. Each level's hand-off views
-lie in `build/views` and `build/eco/views`; release 1.3's are the hand-off of the release.
+`make signoff` runs release 1.2's level and then release 1.3's, and beside them the compact die's
+(eight and seven threads). Each level's hand-off views lie in `build/views`, `build/eco/views`
+and `build/compact/views`. The compact die's settings are `flow/compact.tcl`, which
+`flow/config.tcl` sources last when make runs with `LEVEL_CONFIG=flow/compact.tcl`, as
+`flow/compact.mk` does.
 
 `make checksums` writes a checksum of every stage's output, and `make runs/clock_tree.png`
 draws the clock trees, both from the build folder.
 
 `.ci/run` installs what is missing and runs `make ci`, which also applies the `eco/` patch to
-a copy and runs the bench of release 1.3's level beside release 1.2's. On a fresh clone of
-56769e5, with an empty home folder, it passed in 13.4 minutes, while both `--release` runs of
-the release ran on the same machine.
+a copy and runs the bench of release 1.3's level beside release 1.2's, and takes both dies
+through global placement, their floorplan checks and sign-off's early run. On a fresh clone of
+9811bbe, with an empty home folder, it passed in 6.2 minutes.
 
 ## Documents
 
