@@ -209,9 +209,10 @@ Open:
   nets read up to 0.5 ns worse extracted than estimated (`runs/compact-03.rst`).
 - MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
   apart, after three different attempts (MBIST coverage notes), row `mbist_word` of both levels.
-- Mutants 6, 25 and 28 (all modules) and 104 (control) survive on release 1.2's level, and 6,
-  28 and 104 on the ECO level, all with their reasons in the verification notes. Mutant 25 is
-  caught or set aside by chance from run to run.
+- Mutants 6, 25 and 28 (all modules) and 104 (control) survive on release 1.2's level, 6, 28
+  and 104 on the ECO level, and 6, 25, 28 and 104 on the compact die (run compact-04), all with
+  their reasons in the verification notes. Mutant 25 is caught or set aside by chance from run
+  to run.
 - The routed database of release 1.2 enters its ECO at -0.228 ns, because the global-route
   estimate reads the nets to the bank address pins at about half their extracted load. The ECO
   closes it (setup +0.170 ns), and the database is frozen for release 1.3, so it stays as it is
@@ -286,7 +287,7 @@ draws the clock trees, both from the build folder.
 `.ci/run` installs what is missing and runs `make ci`, which also applies the `eco/` patch to
 a copy and runs the bench of release 1.3's level beside release 1.2's, and takes both dies
 through global placement, their floorplan checks and sign-off's early run. On a fresh clone of
-9811bbe, with an empty home folder, it passed in 6.2 minutes.
+5d3a853, with an empty home folder, it passed in 7.3 minutes.
 
 ## Documents
 
