@@ -24,6 +24,31 @@ saffron_dbg,setup_slack_ns,0.169774
 saffron_dbg,synth_cells,20272
 saffron_dbg,timed_endpoints,42565
 saffron_dbg,wire_length_um,2.48438e+06
+saffron_dbg_compact,bench_buffer_words_per_cycle,1
+saffron_dbg_compact,bench_cycles,1282
+saffron_dbg_compact,bench_encoder_txn_per_cycle,1
+saffron_dbg_compact,bench_idle_end_ns,29240.5
+saffron_dbg_compact,bench_idle_start_ns,3808.2
+saffron_dbg_compact,bench_mbist_cycles,11268
+saffron_dbg_compact,bench_sram_checked_cycles,12415
+saffron_dbg_compact,bench_sram_enabled_cycles,13
+saffron_dbg_compact,bench_watch_end_ns,38131.8
+saffron_dbg_compact,bench_watch_start_ns,12182.8
+saffron_dbg_compact,bench_workload_end_ns,23824
+saffron_dbg_compact,bench_workload_start_ns,13141.1
+saffron_dbg_compact,cell_area_um2,555970
+saffron_dbg_compact,core_area_um2,1.98355e+06
+saffron_dbg_compact,die_area_um2,2.04637e+06
+saffron_dbg_compact,excepted_endpoints,10802
+saffron_dbg_compact,exceptions,20
+saffron_dbg_compact,hold_slack_ns,0.032143
+saffron_dbg_compact,max_delays_ns,83.333
+saffron_dbg_compact,period_ns,8.333
+saffron_dbg_compact,power_mw,45.6957
+saffron_dbg_compact,setup_slack_ns,0.064402
+saffron_dbg_compact,synth_cells,20342
+saffron_dbg_compact,timed_endpoints,42292
+saffron_dbg_compact,wire_length_um,2.376e+06
 saffron_dbg_eco,bench_buffer_words_per_cycle,1
 saffron_dbg_eco,bench_cycles,1282
 saffron_dbg_eco,bench_encoder_txn_per_cycle,1
