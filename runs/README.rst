@@ -331,8 +331,9 @@ macros) with its utilization, or the routed cell area.
      - 555,901 um2 of cells (sign-off); die 2,046,371 um2
    * - `compact-04 <compact-04.rst>`_
      - compact die, ECO again on compact-03's routed database with the bank clock step, final
-       stage, views and full sign-off (SIGNOFF FAIL on the record only; every own check
-       passing, the estimate correlation pending)
+       stage, views and full sign-off (SIGNOFF FAIL on the record only, then SIGNOFF PASS with
+       ``--record``, recorded in ``signoff.csv``; every own check passing, the estimate
+       correlation pending)
      - +0.064, func, slow, extracted
      - 0
      - +0.032 (fast)

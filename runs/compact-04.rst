@@ -50,7 +50,9 @@ Sign-off and own checks
 ``signoff run`` on ``signoff/saffron_dbg_compact.toml``: 29 checks pass (DRC, LVS, antenna, IR,
 timing in func, shift and mbist at slow, typical and fast, and the goal ``die_area_um2`` at
 2,046,371 um2 against 2,050,000), and the record check fails because ``runs/signoff.csv`` has
-no row for the level yet. Mutants: 27 of 30 and 19 of 20, with survivors 6, 25, 28 and 104 as
+no row for the level yet. A second run of the command on the same build with ``--record``
+gave SIGNOFF PASS (29 checks pass; record written, 25 figures in ``runs/signoff.csv``, the
+level's first rows). Mutants: 27 of 30 and 19 of 20, with survivors 6, 25, 28 and 104 as
 on release 1.2's level.
 
 =====================  =========================================================================

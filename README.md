@@ -35,7 +35,8 @@ The compact die (run compact-04, in the working tree) passed every sign-off chec
 level, DRC, LVS, antenna, IR and timing in every mode and corner included, with setup
 +0.064 ns and hold +0.032 ns, and its die of 2,046,371 um2 meets the goal of 2,050,000 um2.
 Sign-off's record check failed on it only because `runs/signoff.csv` had no row for the level
-yet. Every own check passed: clock gating 97.2%, X after reset, scan shift, idle 7.5% and
+yet, and a second sign-off of the same build with `--record` then gave SIGNOFF PASS and wrote
+the level's 25 figures there. Every own check passed: clock gating 97.2%, X after reset, scan shift, idle 7.5% and
 watch-only 36.2% of full load, IR 0.52% scaled, MBIST on the netlist, clock tree report
 (clk_sys skew 0.438 ns after the ECO padded two banks' clock pins, 237 delay cells), spares,
 TopMetal2, clock slew and the views. The estimate correlation of its bank paths stays open
@@ -197,10 +198,9 @@ in the working tree (run compact-04).
 
 Open:
 - Release 2.0, the compact die, is not signed off. Its sign-off and own checks have run in the
-  working tree only (run compact-04), and its figures are not yet recorded in
-  `runs/signoff.csv`, so sign-off's record check fails on it. The release run, on a clean clone
-  with an empty build folder, building the three levels side by side with `--record` and then
-  `--release` on each, has not been run.
+  working tree only (run compact-04, whose figures are the level's rows in `runs/signoff.csv`).
+  The release run, on a clean clone with an empty build folder, building the three levels side
+  by side and then `--release` on each, has not been run.
 - On the compact die the global-route estimate and the extraction differ by up to 0.196 ns among
   the ten worst bank paths, against about 0.05 ns, although all ten have 1.4 ns of slack or
   more and the mean difference over every bank input is +0.028 ns (row
