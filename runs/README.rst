@@ -366,7 +366,8 @@ TopMetal1 straps and edge bars red outlines, pins black).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. The sign-off command
 writes it when it runs with ``--record`` (``make signoff SIGNOFF_RECORD=--record``), and its
-record check compares later runs with it. The rows of ``saffron_dbg`` and ``saffron_dbg_eco``
+record check compares later runs with it. The rows of ``saffron_dbg_compact`` come from run
+compact-04's second sign-off. The rows of ``saffron_dbg`` and ``saffron_dbg_eco``
 come from run release-1.3, whose release 1.2 level recorded the same figures as run trunk-09,
 the record that release 1.2's release run (release-1.2b) was compared with. The records of runs trunk-05 and
 tree-01, which the first cut of 1.2 and release 1.1 were compared with, are in the history of
