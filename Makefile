@@ -180,5 +180,4 @@ clean-flow:
 include flow/backend.mk
 include verify.mk
 include flow/views.mk
-include eco/eco.mk
 include flow/compact.mk

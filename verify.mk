@@ -15,13 +15,12 @@ mbist-test:
 ci:
 	$(MAKE) -j 3 -k --output-sync=recurse ci-bench ci-flow compact-ci-flow
 
-ci-bench: bench eco-bench mbist-test
+ci-bench: bench mbist-test
 
 # FULL SIGN-OFF
 # Rebuilds every level from the RTL to the GDS, runs the sign-off command, then the project's
 # own checks on the final netlist. Each own check runs even when an earlier one fails. The
-# ECO level of release 1.3 (eco/eco.mk) follows release 1.2's, and also runs alone as
-# make eco-signoff. The compact level (flow/compact.mk) is built beside them.
+# compact level (flow/compact.mk) is built beside it.
 FINAL_NETLIST := $(BACKEND_DIR)/final.v
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run.
@@ -41,5 +40,4 @@ level-signoff: backend views
 	$(MAKE) check-clock-slew || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) checksums || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $${status:-0}

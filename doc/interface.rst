@@ -83,12 +83,10 @@ a length of 1 to 3, while the response to the host's own MESSAGE has length 0.
 An invalid request is still consumed as the header plus the number of words in its length
 field. Its ERROR response, like a REFUSED one, has no data words.
 
-IDCODE captures 0x2000_0001 with the default parameter of release 1.3. Its version field (bits
-31:28) comes from tie cells that a metal revision can reconnect (specification, section Debug
-port), and a ``REG_READ`` of ID (address 0x00) returns the same version in bits 19:16, with
-bits 31:20 zero: 0x0002_040C with twelve address comparators. A bench on the RTL or a netlist
-of release 1.3 expects version 2. Release 1.2's RTL, which ``make`` still builds, captures
-0x1000_0001 and reads ID as 0x0001_040C, and its bench expects version 1.
+IDCODE captures 0x2000_0001. Its version field (bits 31:28) comes from tie cells that a metal
+revision can reconnect (specification, section Debug port), and a ``REG_READ`` of ID (address
+0x00) returns the same version in bits 19:16, with bits 31:20 zero: 0x0002_040C with twelve
+address comparators.
 
 CPU packet through the window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ ECO_LOGS := $(ECO_DIR)/logs
 ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCH := eco/revision_2.patch
 ECO_SCRIPT := eco/revision_2.py
-ECO_CONFIG := signoff/saffron_dbg_eco.toml
+ECO_CONFIG := eco/saffron_dbg_eco.toml
 ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/saffron_dbg_eco
 ECO_VIEWS := $(ECO_DIR)/views
 ECO_SPARES := $(ECO_DIR)/eco_spares.txt

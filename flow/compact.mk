@@ -1,7 +1,6 @@
 # COMPACT DERIVATIVE
 # Included by the top Makefile last. The compact level runs this Makefile again with its own
-# folders, sign-off configuration and settings file, on the patched copy of the RTL that the
-# ECO level makes, so that its netlist is release 1.3's. Release 1.2's folders are left alone.
+# folders, sign-off configuration and settings file. The other level's folders are left alone.
 COMPACT_DIR := build/compact
 COMPACT_SETTINGS := flow/compact.tcl
 COMPACT_CONFIG := signoff/saffron_dbg_compact.toml
@@ -10,30 +9,26 @@ COMPACT_BACKEND := $(COMPACT_DIR)/backend
 COMPACT_MAKE = $(MAKE) LEVEL_CONFIG=$(COMPACT_SETTINGS) FLOW_DIR=$(COMPACT_DIR)/flow \
   BACKEND_DIR=$(COMPACT_BACKEND) VIEWS_DIR=$(COMPACT_DIR)/views SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
   SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) CHECKSUMS=$(COMPACT_DIR)/checksums.txt \
-  PLACED_IMAGE=runs/compact_placed.png ROUTED_IMAGE=runs/compact_routed.png BANK_CORRELATION_KEY=compact_bank_correlation \
-  RTL_FILES="$(ECO_RTL_FILES)"
+  PLACED_IMAGE=runs/compact_placed.png ROUTED_IMAGE=runs/compact_routed.png BANK_CORRELATION_KEY=compact_bank_correlation
 
 .PHONY: compact-place compact-ci-flow compact-global-route compact-backend compact-views compact-image compact-signoff
 
 ifeq ($(LEVEL_CONFIG),)
 
-# The patched copy is made once, ahead of the levels that read it side by side.
-ci signoff: $(ECO_SOURCE)/design.json
-
 # PLACEMENT
 # Synthesis to placement, the reports, the picture, the floorplan check and a global route of
 # the placement.
-compact-place: $(ECO_SOURCE)/design.json
+compact-place:
 	$(COMPACT_MAKE) all route-estimate
 
-compact-ci-flow: $(ECO_SOURCE)/design.json
+compact-ci-flow:
 	$(COMPACT_MAKE) ci-flow
 
 # BACK END AND VIEWS
-compact-global-route: $(ECO_SOURCE)/design.json
+compact-global-route:
 	$(COMPACT_MAKE) global-route
 
-compact-backend: $(ECO_SOURCE)/design.json
+compact-backend:
 	$(COMPACT_MAKE) backend
 
 compact-views: compact-backend
@@ -51,7 +46,7 @@ compact-signoff: compact-views
 	$(SYSTEM_PYTHON) signoff/scripts/xprop_sim.py $(COMPACT_BACKEND)/final.v --folder $(COMPACT_DIR)/own_scripts/xprop || status=1; \
 	$(SYSTEM_PYTHON) signoff/scripts/scan_shift_sim.py $(COMPACT_BACKEND)/final.v --folder $(COMPACT_DIR)/own_scripts/scan_shift || status=1; \
 	$(SYSTEM_PYTHON) signoff/scripts/power_workloads.py $(COMPACT_BACKEND)/final.odb --spef $(COMPACT_BACKEND)/final.spef \
-	  --config $(COMPACT_CONFIG) --design $(ECO_SOURCE)/design.json --folder $(COMPACT_DIR)/power \
+	  --config $(COMPACT_CONFIG) --folder $(COMPACT_DIR)/power \
 	  --signoff-report $(COMPACT_SIGNOFF_OUT)/report.json || status=1; \
 	$(SYSTEM_PYTHON) scripts/clock_tree_report.py $(COMPACT_BACKEND) --power $(COMPACT_DIR)/power || status=1; \
 	FLOW_LEVEL_CONFIG=$(COMPACT_SETTINGS) $(OPENROAD) -python scripts/spare_report.py $(COMPACT_BACKEND)/final.odb || status=1; \

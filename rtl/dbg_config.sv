@@ -3,6 +3,7 @@ module dbg_config #(
   parameter int N_ADDR_CMP = 12
 ) (
   input  logic                    clk,
+  input  logic [3:0]              revision,       // version from the TAP's tie pairs
   input  logic                    sticky_clk,     // clk_sys, outside the observe trunk gate
   input  logic                    rst_n,
   input  logic                    scan_en,
@@ -399,7 +400,7 @@ module dbg_config #(
       end
     end else begin
       case (reg_address[5:0])
-        6'h00: read_value = {16'd1, 8'd4, 8'(N_ADDR_CMP)};
+        6'h00: read_value = {12'b0, revision, 8'd4, 8'(N_ADDR_CMP)};
         6'h01: read_value = {27'b0, ctrl_q};
         6'h02: read_value = {10'b0, sticky_q, 6'b0, timer_freeze, dma_freeze, halt, seq_state, trace_state, owner};
         6'h04: read_value = {15'b0, wrapped, 5'b0, write_pointer};

@@ -1,6 +1,6 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the PACKET data register.
 module dbg_tap #(
-  parameter logic [31:0] IDCODE = 32'h1000_0001
+  parameter logic [31:0] IDCODE = 32'h2000_0001
 ) (
   input  logic        jtag_tck,
   input  logic        jtag_trst_n,
@@ -19,7 +19,9 @@ module dbg_tap #(
   output logic        push,
   output logic [31:0] push_word,
   output logic        push_header,
-  output logic        pop
+  output logic        pop,
+  // VERSION, ALSO READ IN THE ID REGISTER
+  output logic [3:0]  revision
 );
 
   localparam int TEST_LOGIC_RESET = 0;
@@ -60,7 +62,6 @@ module dbg_tap #(
   logic        tck_inverted;
   logic        tdo_q;
   logic        tdo_oe_q;
-  logic [3:0]  revision;
 
   // RESET
   // TRST asserts at once and releases on TCK, so the one-hot state never leaves

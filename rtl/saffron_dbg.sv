@@ -2,7 +2,7 @@
 module saffron_dbg #(
   parameter int          N_ADDR_CMP  = 12,             // even, 6 to 12
   parameter logic [31:0] WINDOW_BASE = 32'hE004_0000,  // 16-byte mailbox window
-  parameter logic [31:0] IDCODE      = 32'h1000_0001
+  parameter logic [31:0] IDCODE      = 32'h2000_0001
 ) (
   // CLOCKS AND RESETS
   input  logic        clk_sys,
@@ -431,6 +431,7 @@ module saffron_dbg #(
   logic [31:0] push_word;
   logic        push_header;
   logic        pop;
+  logic [3:0]  revision;
 
   dbg_tap #(
     .IDCODE (IDCODE)
@@ -450,7 +451,8 @@ module saffron_dbg #(
     .push            (push),
     .push_word       (push_word),
     .push_header     (push_header),
-    .pop             (pop)
+    .pop             (pop),
+    .revision        (revision)
   );
 
   // MAILBOX
@@ -516,6 +518,7 @@ module saffron_dbg #(
     .N_ADDR_CMP (N_ADDR_CMP)
   ) u_config (
     .clk                (clk_observe),
+    .revision           (revision),
     .sticky_clk         (clk_sys),
     .rst_n              (rst_n),
     .scan_en            (scan_en),

@@ -1,5 +1,5 @@
 include = ["signoff/saffron_dbg.limits.toml", "signoff/saffron_dbg.common.toml"]
-design = "build/eco/src/design.json"
+design = "design.json"
 
 [files]
 synth = "build/compact/flow/synth.v"

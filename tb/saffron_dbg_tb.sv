@@ -35,8 +35,8 @@ module saffron_dbg_tb;
 
   // CONSTANTS
   localparam logic [31:0] WINDOW_BASE = 32'hE004_0000;
-  localparam logic [31:0] IDCODE      = 32'h1000_0001;
-  localparam logic [31:0] ID_VALUE    = 32'h0001_040C;
+  localparam logic [31:0] IDCODE      = 32'h2000_0001;
+  localparam logic [31:0] ID_VALUE    = 32'h0002_040C;
   localparam int          N_ADDR_CMP  = 12;
   localparam real         TCK_HALF    = 25.0;
   localparam int          BUFFER_WORDS = 1536;
