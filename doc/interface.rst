@@ -24,6 +24,8 @@ Conventions
   response is in the return path. A bench that does not model the decoder's timing treats a
   transaction as free (either outcome passes) when the stage that the write affects handles
   it inside that span. We call this the write span below.
+* The matrix outputs follow a ``SW_TRIGGER``, ``CLEAR`` or ``DEBUG_EN`` write one edge after
+  its execution edge.
 
 Normal operation
 ----------------
@@ -70,7 +72,8 @@ Host packet over JTAG
    1 and neither side was reset between Capture-DR and Update-DR. A push that is not taken sets
    the gap flag of the next word pushed.
 4. The decoder executes the packet once the header and all the words that its length field
-   counts are stored. The response goes into the core-to-host FIFO as a whole.
+   counts are stored. The response goes into the core-to-host FIFO never split by another
+   packet's words.
 5. Every Capture-DR with PACKET selected removes the oldest response word, if there is one, and
    captures it with bit 33 set. The host must keep every word captured with bit 33 set, because
    it is not offered again. A scan that shifts in bit 33 clear pushes nothing and only collects
@@ -97,7 +100,8 @@ CPU packet through the window
 3. The decoder executes the packet once all its words are stored and the response fits in the
    free entries of the inbox.
 4. The CPU polls ``MBOX_STATUS`` (inbox words, header bit) or ``PEEK`` and takes each response
-   word with one ``INBOX`` read. An empty inbox reads 0.
+   word with one ``INBOX`` read. An empty inbox reads 0. The words of a response reach the inbox
+   one at a time, so the CPU reads with ``INBOX`` only words that ``MBOX_STATUS[2:0]`` counts.
 
 The window has no HREADYOUT, so the system's bus must give a window data phase ``bus_hready``
 high in the cycle after its address phase. ``mbox_hrdata`` is valid for that whole cycle and is
@@ -124,7 +128,10 @@ Trace session
    clear and ``STATUS.TRACE`` reads OFF.
 3. The trace starts on a start mark, or at once when ``ROUTE[3]`` is 0. ``STATUS`` shows trace
    ON and owner trace. Word 0 begins with the start packet, and the first fetch carries a full
-   address because the reference is invalid after the start.
+   address because the reference is invalid after the start. Without a start route the delay
+   line is stopped until the trace starts, so the trace begins with the first transaction that
+   completes after the edge that executes the arm, or, for a start tried again, after the edge
+   at which the owner becomes idle.
 4. A stop mark moves the trace to POST. With ``POST_COUNT`` = N, exactly the transactions that
    complete in the N cycles after the stop transaction's completion cycle are still traced. Each transaction reaches E1 a fixed five cycles after it completes, so this
    equals N cycles counted at E1.
@@ -279,7 +286,7 @@ Capture, comparators and trigger
      - The capture gate stays open one more cycle, in which the valid flag loads zero, so the
        transfer is never judged. Transactions in the pipeline in the write span may still be
        judged or traced (free), but ``halt``, ``dma_freeze`` and ``timer_freeze`` are low from the
-       write on and stay low while ``DEBUG_EN`` is 0. The clear wins over a route that fires at
+       edge after the write on and stay low while ``DEBUG_EN`` is 0. The clear wins over a route that fires at
        the same edge. Counters and sequencer hold their state.
    * - ``DEBUG_EN`` set while a transfer is in its wait states
      - That transfer is ignored even though it completes with the gate open. The first
@@ -299,7 +306,8 @@ Capture, comparators and trigger
      - Set wins, so ``halt`` stays high. The same holds for ``dma_freeze``,
        ``timer_freeze`` and every sticky bit of ``STATUS`` against its own set condition.
    * - ``SW_TRIGGER`` write
-     - The outputs routed from input 7 are set no later than the push of the write's response.
+     - The outputs routed from input 7 are set at the edge after the push of the write's
+       response.
 
 Registers
 ~~~~~~~~~
@@ -355,7 +363,8 @@ release, and the bench uses this as its time-out.
      - 0
    * - ``jtag_tdo_oe``, ``jtag_tdo``
      - unchanged, the TAP keeps running
-     - low during the reset and in Test-Logic-Reset
+     - ``jtag_tdo_oe`` low during the reset and in Test-Logic-Reset, ``jtag_tdo`` low during the
+       reset and free while ``jtag_tdo_oe`` is low
      - low
    * - PACKET bits 33 and 34 captured
      - 0 until the handshake ends
@@ -367,8 +376,8 @@ release, and the bench uses this as its time-out.
      - 0 during, bit 8 then reads 1 until the handshake ends
    * - packets
      - a CPU packet in the window input is lost, and so are the words in both FIFOs
-     - a host packet in progress is aborted (``HOST_ABORT``), both FIFOs lose their words, and a
-       CPU MESSAGE is refused until the handshake ends
+     - a host packet at the source, complete or not, is aborted (``HOST_ABORT``), both FIFOs
+       lose their words, and a CPU MESSAGE is refused until the handshake ends
      - all words lost
    * - other state
      - registers, trace state, ``TRACE_PTR``, timestamp, counters and MBIST reset. The bank

@@ -223,11 +223,11 @@ input  source                             output  function
 7      software trigger (``SW_TRIGGER``)  4       trace stop mark
 ..                                        5       sequencer reset
 ..                                        6       counter clear
-..                                        7       sets ``STATUS.FLAG``
+..                                        7       sets ``STATUS.FLAG`` at the next edge
 =====  =================================  ======  =========================================
 
-Output o fires in a cycle when any input i with ``ROUTE[o]`` bit i set is high. Outputs are
-registered at edge 4. Outputs 0 to 2 are sticky: once set they stay high until a write of 1 to
+Output o fires in a cycle when any input i with ``ROUTE[o]`` bit i set is high. With
+``DEBUG_EN`` at 0 no output fires, ``SW_TRIGGER`` included. Outputs are registered at edge 4. Outputs 0 to 2 are sticky: once set they stay high until a write of 1 to
 their ``CLEAR`` bit, or until ``DEBUG_EN`` is cleared. A set in the same cycle as a clear wins,
 so a new halt is never lost, and clearing ``DEBUG_EN`` wins over both. Outputs 3 to 7 are high
 in every cycle in which a routed input is high. A route is *armed* when its ``ROUTE`` register
@@ -247,6 +247,9 @@ The trace has the states OFF, ON, POST, FLUSH and STOPPED, read in ``STATUS.TRAC
   the start route is not armed. The start needs the buffer owner to be idle. A start that
   would happen while readout or MBIST owns the buffer is dropped and sets ``STATUS.START_DROPPED``.
   Without a start route the start is tried again in every cycle until the buffer is free.
+  Without a start route the delay line is stopped until the trace starts, so the trace begins
+  with the first transaction that completes after the edge that executes the arm, or, for a
+  start tried again, after the edge at which the owner becomes idle.
 * In ON, a stop mark moves the trace to POST and loads the post-trigger count with
   ``POST_COUNT``. The count falls by one in every clk_sys cycle, idle bus cycles included, so a
   halted CPU ends it. At zero the trace ends. A ``POST_COUNT`` of 0 ends the trace right after
@@ -255,6 +258,8 @@ The trace has the states OFF, ON, POST, FLUSH and STOPPED, read in ``STATUS.TRAC
 * When the trace ends, the state is FLUSH until the packer has written the open word. It is
   then STOPPED, and the buffer owner returns to idle. Clearing ``TRACE_EN`` moves STOPPED to
   OFF. Start and stop marks are ignored outside OFF and ON.
+* While ``PROG_TRACE`` is 0 the encoder still follows the fetches, so after it is set again
+  during a trace a decoder can place execution only from the next branch packet.
 
 The trace clocks (delay line, encoder, packer, buffer) run from the start until the padded
 last word is written, so no transaction of a window is lost when its clocks stop.
@@ -268,7 +273,7 @@ the encoder's first stage (E1, loaded at edge 5) takes both. The trace state is 
 so the transaction that carries a start mark is the first one traced and the transaction that
 carries a stop mark is the last one before the post-trigger count. A mark in a cycle without a
 transaction at E1 changes the state in the same way, and a start marker packet is then put in
-the next group. The delay line is behind its own root gate, enabled while the start route is
+the next group, a stop packet in a group of its own. The delay line is behind its own root gate, enabled while the start route is
 armed or the trace is active.
 
 Packets
@@ -295,15 +300,18 @@ In the buffer, two more packets appear, written by the packer:
 packet      bytes  content
 ==========  =====  ===========================================================================
 padding     1      0x00, fills a word before a sync packet or at the end of a trace
-overflow    1      0x50, placed ahead of the first group after one or more dropped groups
+overflow    1      0x50, placed ahead of the first group after one or more dropped groups. A
+                   drop after the last appended group of a trace is shown only by
+                   ``STATUS.TRACE_OVERFLOW``.
 sync        16     0x7F, 0xA5, 0x5A, 0xA5, 0x5A, 0x00, the reference address (4 bytes), the
-                   timestamp (6 bytes), always at the start of a word
+                   timestamp (6 bytes), always at the start of a word. The reference field is
+                   free while the reference is invalid.
 ==========  =====  ===========================================================================
 
 Rules for one traced transaction:
 
 * Branch. With ``CTRL.PROG_TRACE``, a fetch whose address differs from the last fetch's
-  address plus the last fetch's size in bytes is a branch target and gives a branch packet.
+  address plus the last fetch's size in bytes, modulo 2^32, is a branch target and gives a branch packet.
   The first fetch of a trace is always a branch target. n is 4 when the reference is invalid,
   else the least n in 1 to 4 for which the address bits above 8n equal the reference's. The
   address becomes the new reference. The reference is invalid at the start of a trace and
@@ -327,8 +335,8 @@ Packer
 The packer keeps a 32-byte staging register. In every cycle of an active trace, in this order:
 
 1. If staging holds 16 bytes or more, its first 16 bytes are written as one buffer word
-   (byte i of the group stream goes to word bits ``[8i+7:8i]``). In FLUSH, a remainder of
-   fewer than 16 bytes is written padded with zeros.
+   (byte i of the group stream goes to word bits ``[8i+7:8i]``). In FLUSH the groups still on
+   their way from E1 are appended first, and then the remainder is written padded.
 2. If a sync is due and the staging would hold at most 16 bytes after step 1, padding up to a
    word boundary and then the sync packet are appended. The sync carries the reference address
    of the group that follows it (the encoder passes each group with the reference that it was
@@ -545,11 +553,14 @@ BUF_READ    0       count [15:14] (1 to 3),   header and count data words
 MBIST       0       0                         header
 MESSAGE     1 to 3  0                         header to the source; the whole packet to the
                                               other side
-ABORT       0       0                         header
+ABORT       0       0                         header (no effect, OK)
 ==========  ======  ========================  ==============================================
 
 A response header echoes the opcode, tag and argument and gives the status and the number of
-data words that follow. A wrong length, opcode, register address or location gives ERROR. A
+data words that follow. A wrong length, opcode, register address or location gives ERROR, and
+so do a BUF_READ count of 0 and a range past location 6,143. REG_READ and REG_WRITE need
+argument bits 15:8 at zero, else ERROR. The argument of MBIST, MESSAGE and ABORT, and bit 13
+of a BUF_READ argument, are not checked. A
 BUF_READ or MBIST while the buffer owner is not idle, or a MESSAGE to a full or reset
 destination, gives REFUSED.
 
@@ -592,7 +603,8 @@ address  register         type  fields
 0x06     VECTOR_BASE      RW    [31:10] vector table base
 0x07     SW_TRIGGER       WO    [0] pulses matrix input 7
 0x08     MBIST_STATUS     RO    [11:0] bank fail flags, [12] done, [13] running,
-                                [29:16] cycles of the last run
+                                [29:16] cycles of the current or last run, from 0 at its
+                                start
 0x09-0E  MBIST_FAIL[j]    RO    [8:0] first failing row of bank 2j, [24:16] of bank 2j+1
 0x10-17  ROUTE[o]         RW    [7:0] inputs routed to matrix output o
 0x18-1B  EVT[e]           RW    [15:0] EVT_OR, [31:16] EVT_AND

@@ -73,7 +73,7 @@ and scripts (Saffron-DBG release 1.3 metal change):
 
 - ID[19:16] (register 0x00) reads the four tie nets of the TAP's version field through four
   spare mux2 cells in front of `u_config.read_data_q[19:16]`, selected in state DECODE for
-  the addresses that read the ID value (0x00, 0x80 and 0xC0). The select taps three decode nets
+  address 0x00 (the select also covers 0x80 and 0xC0, which answer ERROR). The select taps three decode nets
   that the read mux already has, through a spare nand2, nor2 and buf_4. Bits 31:20 read zero.
 - The tie pairs of version bits 0 and 1 are swapped, so the version is 2 in IDCODE and ID alike.
   A later revision changes the tie pairs alone.
