@@ -18,14 +18,22 @@ run                          what it checks
 ``test=watch``               the watch-only workload against the model
 ``test=idle``                debug disabled under the watch workload's bus traffic, with
                              the outputs and ``mbox_hrdata`` held quiet
-``test=mbist``               a clean MBIST run, the requests that meet it, and the buffer
-                             afterwards
+``test=mbist``               a clean MBIST run, the requests that meet it, the buffer
+                             afterwards, and a start dropped under MBIST with ``TRACE_EN``
+                             cleared before the run ends, whose ``START_DROPPED`` must hold
+                             until ``CLEAR`` clears it
 ``test=jtag``                IDCODE, BYPASS, packets over JTAG, a host that stops
-                             mid-readout, and messages both ways
+                             mid-readout, messages both ways, a push not taken although
+                             an entry was freed before its Update-DR, and a packet from
+                             each side answered within a bound while the other side
+                             keeps sending messages to it
 ``test=window``              the window from reset with debug disabled, a halt, messages,
-                             and a window overflow in mid-packet
-``test=trace``               five trace cases against the model, a start after a readout,
-                             and a start racing a readout
+                             a window overflow in mid-packet, and ``MBOX_STATUS`` read
+                             right behind a window write, a dropped write and an
+                             ``MBOX_CLEAR``
+``test=trace``               six trace cases against the model (one with a sync due in
+                             FLUSH, which must be held back so that the last group is
+                             written), a start after a readout, and a start racing a readout
 ``test=halt``                every comparator, each with ``RANGE`` set and fetches at and
                              around both bounds, the halt latency with 0 to 3 wait states,
                              sequences, counters, debug disabled and enabled mid-stream, the
@@ -33,7 +41,8 @@ run                          what it checks
                              ``STATUS.FLAG`` set through matrix output 7 with no packet in
                              flight
 ``test=resets``              each reset alone in mid-traffic, both at their minimum length,
-                             and each reset in every cycle of a crossing
+                             each reset in every cycle of a crossing, and a PACKET scan
+                             held in Pause-DR across ``rst_sys_n``, whose push is not taken
 ``test=random +seed=1`` and  random model cases
 ``test=random +seed=2``
 ===========================  ==============================================================

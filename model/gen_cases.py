@@ -20,6 +20,7 @@ DATA = 0x2000_0000
 PERIPHERAL = 0x4000_0000
 START_ADDR = 0x0000_1000
 STOP_ADDR = 0x2000_0040
+FLUSH_STOP_ADDR = 0x2000_8000
 DRAIN_CYCLES = 64
 
 # SUMMARY LINES
@@ -493,6 +494,43 @@ def case_trace_wrap():
     return pipe
 
 
+def case_trace_flush_sync():
+    """A sync falls due while the last groups of the trace are still on their way to the packer."""
+    r = m.reset_registers()
+    r[m.CTRL] = m.DEBUG_EN | m.TRACE_EN | m.DATA_TRACE | m.TS_EN
+    r[m.ACMP_VALUE(1)] = FLUSH_STOP_ADDR
+    r[m.ACMP_CTRL(1)] = m.A_ENABLE | m.A_READ
+    r[m.EVT(1)] = 1 << 1
+    r[m.ROUTE(m.OUT_STOP)] = 1 << 1
+    r[m.POST_COUNT] = 3
+
+    # word reads in every cycle, one 16-byte group each
+    def stream(reads_before_stop):
+        rng = random.Random(61)
+        program = Program(rng)
+        for _ in range(reads_before_stop):
+            program.access(DATA + rng.randrange(0, 0x1000) * 4, 0, waits=0, gap=0)
+        program.access(FLUSH_STOP_ADDR, 0, waits=0, gap=0)
+        for _ in range(8):
+            program.access(DATA + rng.randrange(0, 0x1000) * 4, 0, waits=0, gap=0)
+        return program.out
+
+    # Place the stop read so that the sync first falls due with the last traced group.
+    for reads in range(40, 110):
+        transfers = stream(reads)
+        pipe, _, _ = m.run(r, transfers, len(transfers) + DRAIN_CYCLES)
+        last = pipe.groups[-1].cycle
+        if pipe.packer.held_syncs and pipe.packer.held_syncs[0] == last:
+            break
+    else:
+        raise AssertionError("no stop position puts the sync due in FLUSH")
+    assert not pipe.overflow[0], "the held sync must not drop a group"
+    cycles = len(transfers) + DRAIN_CYCLES
+    write_case("trace_flush_sync", r, transfers, cycles, FLAG_TRACE,
+               ranges=((0, pipe.buffer.pointer),))
+    return reads
+
+
 def case_jtag_trace():
     rng = random.Random(51)
     r = base_trace_registers(2, ts=False)
@@ -587,6 +625,7 @@ def main():
     case_trace_restart()
     case_trace_overflow()
     case_trace_wrap()
+    case_trace_flush_sync()
     case_jtag_trace()
     case_random(1)
     case_random(2)

@@ -422,10 +422,13 @@ class Packer:
         self.words_since_sync = 0
         self.drop_cycles = []
         self.self_contained_until = None  # last cycle of the window after a no-fit drop
+        self.held_syncs = []              # cycles of a due sync held back in FLUSH
 
-    def cycle(self, cycle, group, flushing, reference, timestamp, overflow_flag):
+    def cycle(self, cycle, group, flushing, reference, timestamp, overflow_flag, hold_sync=False):
         # a sync is due from the cycle after the 64th word, because the count is a register
         sync_due = self.words_since_sync >= SYNC_INTERVAL
+        if sync_due and hold_sync and not flushing:
+            self.held_syncs.append(cycle)
 
         # word write
         if len(self.staging) >= 16:
@@ -438,7 +441,7 @@ class Packer:
             self.words_since_sync += 1
 
         # sync
-        if not flushing and sync_due and len(self.staging) <= 16:
+        if not flushing and not hold_sync and sync_due and len(self.staging) <= 16:
             self.staging += [(0, None)] * ((16 - len(self.staging) % 16) % 16)
             marker = len(self.staging)
             packet = sync_packet(reference if reference is not None else 0, timestamp)
@@ -689,7 +692,7 @@ class Pipeline:
                 next_data |= data_match_unlinked(r, j, self.captured) << j
 
         # trace at E1, edge 5
-        self._trace_edge(cycle)
+        self._trace_edge(cycle, fire[OUT_STOP])
 
         # shift everything
         if self.outputs[OUT_FLAG]:
@@ -706,7 +709,7 @@ class Pipeline:
         self.captured = completed
         self.software_trigger = 0
 
-    def _trace_edge(self, cycle):
+    def _trace_edge(self, cycle, next_stop_mark=0):
         txn = self.delay[2]
         start_mark = self.outputs[OUT_START]
         stop_mark = self.outputs[OUT_STOP]
@@ -749,11 +752,17 @@ class Pipeline:
             self.start_pending = True
 
         # packer, same cycle as the group
+        # The packer decides on a group two cycles after E1, so FLUSH has already begun there
+        # for the last two groups of the trace. A due sync is held back for them.
         if before in (ON, POST, FLUSH) or self.trace in (ON, POST, FLUSH):
             flushing = before == FLUSH
+            ending = self.trace in (FLUSH, STOPPED) or \
+                (self.trace == POST and self.post_left == 1) or \
+                (self.trace == ON and next_stop_mark and self.r[POST_COUNT] == 0)
             reference = self.encoder.reference if group is None else group.reference
             result = self.packer.cycle(form_cycle, group, flushing, reference,
-                                       (self.timestamp_base + form_cycle) & MASK48, self.overflow)
+                                       (self.timestamp_base + form_cycle) & MASK48, self.overflow,
+                                       hold_sync=ending)
             if group is not None:
                 group.result = result
                 if result == "no_room":

@@ -1237,6 +1237,7 @@ module saffron_dbg_tb;
     run_case("trace_restart");
     run_case("trace_overflow");
     run_case("trace_wrap");
+    run_case("trace_flush_sync");
     check_start_after_readout();
     check_start_races_readout();
   endtask
@@ -1443,6 +1444,292 @@ module saffron_dbg_tb;
     if (value[4:2] !== 3'd1 || value[1:0] !== 2'd1) begin
       fail($sformatf("trace start after MBIST: STATUS %08h", value));
     end
+    check_start_dropped_clear();
+  endtask
+
+  // TRACE_EN is cleared while MBIST still drops the immediate start, so the trace control
+  // clock stops in the middle of the drop. START_DROPPED must stay set until CLEAR and no longer.
+  task automatic check_start_dropped_clear();
+    logic [31:0] value, request, response;
+    int polls;
+    restart_unit();
+    window_reg_write(R_CTRL, 32'h1);
+    request = packet_header(OP_MBIST, 0, 8'h4F, 16'h0);
+    window_send(request, 1'b1);
+    window_wait_inbox(1);
+    window_take(response);
+    check_response("MBIST ahead of a dropped start", request, response, ST_OK, 0);
+    window_reg_write(R_CTRL, 32'h3);
+    window_reg_write(R_CTRL, 32'h1);
+
+    polls = 0;
+    value = 32'h0;
+    while (!value[12] && polls < 40) begin
+      cpu_idle(500);
+      window_reg_read(R_MBIST_STATUS, value);
+      polls++;
+    end
+    if (!value[12]) fail("MBIST ahead of a dropped start never finished");
+
+    // sticky until the CLEAR
+    window_reg_read(R_STATUS, value);
+    if (!value[18] || value[4:2] !== 3'd0) begin
+      fail($sformatf("start dropped under MBIST: STATUS %08h after the run, %s", value,
+                     "expected START_DROPPED and trace OFF"));
+    end
+    window_reg_write(R_CLEAR, 32'h0004_0000);
+    window_reg_read(R_STATUS, value);
+    if (value[18]) begin
+      fail($sformatf("START_DROPPED not cleared by CLEAR with TRACE_EN at 0: STATUS %08h", value));
+    end
+  endtask
+
+  // HOST FLOW CONTROL
+  // The CPU fills the core-to-host FIFO with a message, so each REG_READ waits until two of
+  // the host's own captures have made room for its response. The host-to-core FIFO is full
+  // when scan 8 captures, and that capture lets a REG_READ execute and free an entry long
+  // before the scan's Update-DR. Scan 8 carries the data word of a REG_WRITE, so the gap flag
+  // on the word of scan 9 can be seen as the abort of that packet.
+  task automatic check_push_after_full_capture();
+    logic [31:0] message, value, write_request;
+    logic [31:0] pushed [9];
+    logic [31:0] expected [16];
+    bit          ready [9];
+    int          count, quiet, scans;
+
+    host_reg_write(R_CLEAR, 32'h0001_0000);
+    host_reg_write(R_POST_COUNT, 32'h0000_0D00);
+
+    // core-to-host FIFO full
+    message = packet_header(OP_MESSAGE, 3, 8'hD0, 16'h0);
+    window_send(message, 1'b1);
+    for (int i = 1; i <= 3; i++) window_send(32'hD000_0000 + 32'(i), 1'b0);
+    window_wait_inbox(1);
+    window_take(value);
+    check_response("CPU message that fills the host's return path", message, value, ST_OK, 0);
+    tck_idle(8);
+
+    // six REG_READs, a REG_WRITE header and two data words
+    write_request = packet_header(OP_REG_WRITE, 1, 8'hD7, {8'h0, R_POST_COUNT});
+    for (int i = 0; i < 6; i++) pushed[i] = packet_header(OP_REG_READ, 0, 8'(8'hD1 + i), {8'h0, R_ID});
+    pushed[6] = write_request;
+    pushed[7] = 32'h0000_0D08;
+    pushed[8] = 32'h0000_0D09;
+    for (int i = 0; i < 9; i++) begin
+      host_scan(pushed[i], i < 7, 1'b1);
+      ready[i] = host_can_push;
+    end
+    for (int i = 0; i < 7; i++) begin
+      if (!ready[i]) fail($sformatf("flow control setup: push scan %0d captured bit 34 = 0", i + 1));
+    end
+    if (ready[7]) fail("flow control setup: push scan 8 captured bit 34 = 1, FIFO not full");
+    if (!ready[8]) begin
+      fail("push scan 9 captured bit 34 = 0: the push of scan 8 was taken although it captured 0");
+    end
+
+    // message, then six REG_READ responses, and nothing for the REG_WRITE
+    quiet = 0;
+    scans = 0;
+    while (quiet < 3 && scans < 30) begin
+      count = host_rx.size();
+      host_scan(32'h0, 1'b0, 1'b0);
+      quiet = host_rx.size() == count ? quiet + 1 : 0;
+      scans++;
+    end
+    expected[0] = message;
+    for (int i = 1; i <= 3; i++) expected[i] = 32'hD000_0000 + 32'(i);
+    for (int i = 0; i < 6; i++) begin
+      expected[4 + 2 * i] = {pushed[i][31:28], 2'd1, ST_OK, pushed[i][23:0]};
+      expected[5 + 2 * i] = ID_VALUE;
+    end
+    for (int i = 0; i < host_rx.size(); i++) begin
+      if (i < 16) begin
+        expect_word($sformatf("host word %0d behind a full FIFO", i), host_rx[i].word, expected[i]);
+      end else begin
+        fail($sformatf("REG_WRITE answered (%08h): push of scan 8 taken, or no gap flag on scan 9",
+                       host_rx[i].word));
+      end
+    end
+    if (host_rx.size() < 16) fail($sformatf("host took %0d words behind a full FIFO, expected 16",
+                                            host_rx.size()));
+    host_rx.delete();
+    expect_register(1, R_POST_COUNT, 32'h0000_0D00);
+    expect_register(1, R_STATUS, 32'h0001_0000, 32'h0001_0000);
+
+    // the host sends the packet again from its header
+    host_reg_write(R_CLEAR, 32'h0001_0000);
+    host_reg_write(R_POST_COUNT, 32'h0000_0D08);
+    expect_register(1, R_POST_COUNT, 32'h0000_0D08);
+  endtask
+
+  function automatic bit host_rx_holds(logic [31:0] word);
+    foreach (host_rx[i]) begin
+      if (host_rx[i].header && host_rx[i].word === word) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Once the BUF_READ is stored, a CPU message to the host is refused until it has been
+  // executed. The host then takes at most the four words queued ahead of it, one a scan, and
+  // waits a scan or two for the crossings, so 16 scans leave twice that.
+  task automatic check_host_packet_against_messages();
+    logic [31:0] request, response_header;
+    bit          stop, answered;
+    int          accepted, scans, quiet, position, delivered, answers;
+
+    request = packet_header(OP_BUF_READ, 0, 8'hE0, {2'd3, 1'b0, 13'd0});
+    response_header = {request[31:28], 2'd3, ST_OK, request[23:0]};
+    stop = 0;
+    answered = 0;
+    accepted = 0;
+    scans = 0;
+    fork
+      begin
+        logic [31:0] message, response;
+        int seq;
+        while (!stop) begin
+          message = packet_header(OP_MESSAGE, 1, 8'(accepted), 16'h0);
+          void'(cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1, message)));
+          seq = cpu_push(make_transfer(WINDOW_BASE, 1, 32'hE000_0000 + 32'(accepted)));
+          cpu_wait(seq);
+          window_wait_inbox(1);
+          window_take(response);
+          if (response === {message[31:28], 2'd0, ST_OK, message[23:0]}) begin
+            accepted++;
+          end else if (response !== {message[31:28], 2'd0, ST_REFUSED, message[23:0]}) begin
+            fail($sformatf("CPU message to the host: response %08h", response));
+            stop = 1;
+          end
+        end
+      end
+      begin
+        tck_idle(40);
+        host_send(request, 1'b1);
+        while (!answered && scans < 16) begin
+          host_scan(32'h0, 1'b0, 1'b0);
+          scans++;
+          answered = host_rx_holds(response_header);
+        end
+        if (!answered) begin
+          fail($sformatf("host BUF_READ not answered within 16 scans while the CPU sent %0d messages",
+                         accepted));
+        end
+        stop = 1;
+      end
+    join
+
+    // drain, then every word is a whole message or the readout
+    quiet = 0;
+    scans = 0;
+    while (quiet < 3 && scans < 40) begin
+      position = host_rx.size();
+      host_scan(32'h0, 1'b0, 1'b0);
+      quiet = host_rx.size() == position ? quiet + 1 : 0;
+      scans++;
+    end
+    position = 0;
+    delivered = 0;
+    answers = 0;
+    while (position < host_rx.size()) begin
+      if (host_rx[position].header && host_rx[position].word === response_header) begin
+        answers++;
+        position += 4;
+      end else if (position + 1 < host_rx.size() && host_rx[position].header &&
+                   host_rx[position].word === packet_header(OP_MESSAGE, 1, 8'(delivered), 16'h0) &&
+                   host_rx[position + 1].word === 32'hE000_0000 + 32'(delivered)) begin
+        delivered++;
+        position += 2;
+      end else begin
+        fail($sformatf("host word %0d %08h is neither a message nor the readout", position,
+                       host_rx[position].word));
+        break;
+      end
+    end
+    if (answers != 1) fail($sformatf("host BUF_READ answered %0d times", answers));
+    if (delivered != accepted) fail($sformatf("host received %0d CPU messages, %0d were accepted",
+                                              delivered, accepted));
+    host_rx.delete();
+  endtask
+
+  // The CPU takes one inbox word for each message that the host tries. Once the CPU's
+  // BUF_READ is stored, a host message is refused, so the CPU reads the four queued words and
+  // then the response header, which 8 reads cover.
+  task automatic check_cpu_packet_against_messages();
+    logic [31:0] request, response_header, message, response, value;
+    logic [31:0] inbox [$];
+    bit          header, answered;
+    int          accepted, polls, position, delivered, answers;
+
+    // inbox full with two host messages
+    for (int i = 0; i < 2; i++) begin
+      message = packet_header(OP_MESSAGE, 1, 8'(8'hE8 + i), 16'h0);
+      host_send(message, 1'b1);
+      host_send(32'hE800_0000 + 32'(i), 1'b0);
+      host_recv(response, header);
+      check_response("host message that fills the inbox", message, response, ST_OK, 0);
+    end
+    window_wait_inbox(4);
+    request = packet_header(OP_BUF_READ, 0, 8'hE1, {2'd3, 1'b0, 13'd0});
+    response_header = {request[31:28], 2'd3, ST_OK, request[23:0]};
+    window_send(request, 1'b1);
+
+    // host messages, each resent at once when refused
+    accepted = 0;
+    answered = 0;
+    while (!answered && inbox.size() < 8) begin
+      message = packet_header(OP_MESSAGE, 1, 8'(8'hF0 + accepted), 16'h0);
+      host_send(message, 1'b1);
+      host_send(32'hF000_0000 + 32'(accepted), 1'b0);
+      host_recv(response, header);
+      if (response === {message[31:28], 2'd0, ST_OK, message[23:0]}) accepted++;
+      else check_response("host message to the CPU", message, response, ST_REFUSED, 0);
+      window_take(value);
+      inbox.push_back(value);
+      answered = value === response_header;
+    end
+    if (!answered) begin
+      fail($sformatf("CPU BUF_READ not answered within 8 INBOX reads while the host sent %0d messages",
+                     accepted));
+    end
+
+    // drain, then every word is a whole message or the readout
+    polls = 0;
+    for (int i = 0; i < 60 && polls < 5; i++) begin
+      window_status(value);
+      if (value[2:0] != 3'd0) begin
+        window_take(value);
+        inbox.push_back(value);
+        polls = 0;
+      end else begin
+        cpu_idle(8);
+        polls++;
+      end
+    end
+    position = 0;
+    delivered = 0;
+    answers = 0;
+    while (position < inbox.size()) begin
+      if (inbox[position] === response_header) begin
+        answers++;
+        position += 4;
+      end else if (position + 1 < inbox.size() && position < 4 &&
+                   inbox[position] === packet_header(OP_MESSAGE, 1, 8'(8'hE8 + position / 2), 16'h0) &&
+                   inbox[position + 1] === 32'hE800_0000 + 32'(position / 2)) begin
+        position += 2;
+      end else if (position + 1 < inbox.size() &&
+                   inbox[position] === packet_header(OP_MESSAGE, 1, 8'(8'hF0 + delivered), 16'h0) &&
+                   inbox[position + 1] === 32'hF000_0000 + 32'(delivered)) begin
+        delivered++;
+        position += 2;
+      end else begin
+        fail($sformatf("inbox word %0d %08h is neither a message nor the readout", position,
+                       inbox[position]));
+        break;
+      end
+    end
+    if (answers != 1) fail($sformatf("CPU BUF_READ answered %0d times", answers));
+    if (delivered != accepted) fail($sformatf("CPU received %0d host messages, %0d were accepted",
+                                              delivered, accepted));
   endtask
 
   task automatic test_jtag();
@@ -1564,6 +1851,77 @@ module saffron_dbg_tb;
         if (header !== (i == 0)) fail($sformatf("CPU message word %0d header flag %b", i, header));
       end
     end
+    check_push_after_full_capture();
+    check_host_packet_against_messages();
+    check_cpu_packet_against_messages();
+  endtask
+
+  // A write and a read in consecutive cycles, the read's address phase in the write's data
+  // phase.
+  task automatic window_write_then_read(logic [31:0] write_address, logic [31:0] data,
+                                        logic [31:0] read_address, output logic [31:0] value);
+    int write_seq, read_seq;
+    write_seq = cpu_push(make_transfer(write_address, 1, data));
+    read_seq = cpu_push(make_transfer(read_address, 0, 32'h0));
+    cpu_wait(read_seq);
+    if (completion_cycle[read_seq] != completion_cycle[write_seq] + 1) begin
+      fail($sformatf("window write in cycle %0d and read in cycle %0d are not back to back",
+                     completion_cycle[write_seq], completion_cycle[read_seq]));
+    end
+    value = completion_data[read_seq];
+  endtask
+
+  task automatic check_status_behind_write();
+    logic [31:0] value, request, words [12];
+
+    // header of an incomplete packet
+    cpu_drain();
+    window_status(value);
+    expect_word("MBOX_STATUS before the back-to-back accesses", value, 32'h0000_0040);
+    request = packet_header(OP_REG_WRITE, 1, 8'h3A, {8'h0, R_CLEAR});
+    window_write_then_read(WINDOW_BASE + 32'h4, request, WINDOW_BASE + 32'h8, value);
+    expect_word("MBOX_STATUS right behind a header write", value, 32'h0000_0030);
+    window_send(32'h0, 1'b0);
+    window_wait_inbox(1);
+    window_take(value);
+    check_response("REG_WRITE behind a status read", request, value, ST_OK, 0);
+
+    // inbox full, then four waiting REG_READs fill the window input
+    for (int i = 0; i < 2; i++) begin
+      window_send(packet_header(OP_REG_READ, 0, 8'(8'h3B + i), {8'h0, R_ID}), 1'b1);
+    end
+    window_wait_inbox(4);
+    for (int i = 2; i < 5; i++) begin
+      void'(cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1,
+                                   packet_header(OP_REG_READ, 0, 8'(8'h3B + i), {8'h0, R_ID}))));
+    end
+    window_write_then_read(WINDOW_BASE + 32'h4, packet_header(OP_REG_READ, 0, 8'h40, {8'h0, R_ID}),
+                           WINDOW_BASE + 32'h8, value);
+    expect_word("MBOX_STATUS right behind the write that fills the window input", value,
+                32'h0000_000C);
+    cpu_idle(4);
+
+    // dropped write, then MBOX_CLEAR
+    window_write_then_read(WINDOW_BASE + 32'h4, packet_header(OP_REG_READ, 0, 8'h41, {8'h0, R_ID}),
+                           WINDOW_BASE + 32'h8, value);
+    expect_word("MBOX_STATUS right behind a dropped write", value, 32'h0000_008C);
+    window_write_then_read(WINDOW_BASE + 32'hC, 32'h80, WINDOW_BASE + 32'h8, value);
+    expect_word("MBOX_STATUS right behind MBOX_CLEAR", value, 32'h0000_000C);
+
+    // six responses, none for the dropped header
+    for (int i = 0; i < 12; i++) begin
+      window_wait_inbox(1);
+      window_take(words[i]);
+    end
+    for (int i = 0; i < 6; i++) begin
+      check_response($sformatf("REG_READ %0d behind a full window input", i),
+                     packet_header(OP_REG_READ, 0, 8'(8'h3B + i), {8'h0, R_ID}), words[2 * i],
+                     ST_OK, 1);
+      expect_word($sformatf("ID %0d behind a full window input", i), words[2 * i + 1], ID_VALUE);
+    end
+    cpu_idle(20);
+    window_status(value);
+    expect_word("MBOX_STATUS after the responses", value, 32'h0000_0040);
   endtask
 
   task automatic test_window();
@@ -1713,6 +2071,7 @@ module saffron_dbg_tb;
       expect_register(0, R_VECTOR_BASE, 32'hABCD_E400);
     end
     expect_register(1, R_POST_COUNT, 32'h0000_1234);
+    check_status_behind_write();
   endtask
 
   // Halt latency from the completion cycle of a transfer, against the limit of five.
@@ -2185,6 +2544,51 @@ module saffron_dbg_tb;
     expect_word({what, " data"}, word, data);
   endtask
 
+  // A PACKET scan that captured bit 34 = 1 waits in Pause-DR across rst_sys_n, and goes on to
+  // Update-DR after the handshake. The TAP is driven here cycle by cycle, with the engine idle.
+  task automatic check_push_across_sys_reset();
+    logic [31:0] request, value;
+    logic [34:0] shifted, captured;
+    bit          tdo;
+
+    host_wait_ready();
+    request = packet_header(OP_REG_READ, 0, 8'h40, {8'h0, R_ID});
+    shifted = {1'b0, 1'b1, 1'b1, request};
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 35; i++) begin
+      tck_cycle(i == 34, shifted[i], tdo);
+      captured[i] = tdo;
+    end
+    tck_cycle(1'b0, 1'b0, tdo);
+    if (captured[34] !== 1'b1 || captured[33] !== 1'b0) begin
+      fail($sformatf("push across rst_sys_n: scan captured bits 34:33 = %b", captured[34:33]));
+    end
+
+    // rst_sys_n in Pause-DR, then the handshake
+    fork
+      repeat (4) tck_cycle(1'b0, 1'b0, tdo);
+      sys_reset(3);
+    join
+    repeat (40) tck_cycle(1'b0, 1'b0, tdo);
+    window_status(value);
+    if (value[8] !== 1'b0) fail($sformatf("reset handshake not over before Update-DR: MBOX_STATUS %08h",
+                                          value));
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+
+    // no response, and the next packet is executed without an abort
+    repeat (3) host_scan(32'h0, 1'b0, 1'b0);
+    foreach (host_rx[i]) begin
+      fail($sformatf("push across rst_sys_n was taken: host received %08h", host_rx[i].word));
+    end
+    host_rx.delete();
+    expect_register(1, R_STATUS, 32'h0, 32'h0001_0000);
+    expect_register(1, R_ID, ID_VALUE);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value, request, response, words [4];
     bit header;
@@ -2375,6 +2779,7 @@ module saffron_dbg_tb;
     jtag_reset(2);
     host_start();
     expect_register(1, R_ID, ID_VALUE);
+    check_push_across_sys_reset();
   endtask
 
   // SEQUENCE

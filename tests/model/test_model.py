@@ -118,6 +118,28 @@ class Trace(unittest.TestCase):
         self.assertEqual(group.data[0], 0x60)
         self.assertEqual(group.data[8], 0x14)
 
+    def test_sync_held_for_the_last_groups(self):
+        r = m.reset_registers()
+        r[m.CTRL] = m.DEBUG_EN | m.TRACE_EN | m.DATA_TRACE | m.TS_EN
+        r[m.ACMP_VALUE(1)] = 0x2000_8000
+        r[m.ACMP_CTRL(1)] = m.A_ENABLE | m.A_READ
+        r[m.EVT(1)] = 1 << 1
+        r[m.ROUTE(m.OUT_STOP)] = 1 << 1
+        r[m.POST_COUNT] = 3
+
+        # the sync falls due with the last group, then with the one before it
+        for reads in (62, 63):
+            with self.subTest(reads=reads):
+                transfers = [m.Transfer(0x2000_0000 + 4 * i, prot=3, rdata=i) for i in range(reads)]
+                transfers.append(m.Transfer(0x2000_8000, prot=3))
+                transfers += [m.Transfer(0x2000_1000 + 4 * i, prot=3, rdata=i) for i in range(8)]
+                pipe, _, _ = m.run(r, transfers, len(transfers) + 64)
+                self.assertEqual(pipe.trace, m.STOPPED)
+                self.assertTrue(pipe.packer.held_syncs)
+                self.assertFalse(pipe.overflow[0])
+                self.assertEqual(sum(len(group.data) >= 16 for group in pipe.groups), reads + 4)
+                self.assertTrue(all(group.result == "appended" for group in pipe.groups))
+
 
 class Packets(unittest.TestCase):
 
