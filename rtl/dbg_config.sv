@@ -102,6 +102,7 @@ module dbg_config #(
 
   typedef struct packed {
     logic       ready;      // complete, and its response fits
+    logic       waiting;    // complete, and its response does not fit
     logic       aborted;
     logic [2:0] drop;       // words discarded now
     logic [2:0] length;     // packet words, header included
@@ -120,6 +121,9 @@ module dbg_config #(
   logic         start_host;
   logic         start_cpu;
   logic         last_was_host_q;
+  logic         host_waiting_q;
+  logic         cpu_waiting_q;
+  logic         cpu_hold;
   logic         host_open_q;
 
   state_t       state_q;
@@ -147,6 +151,7 @@ module dbg_config #(
   logic         error;
   logic         refused;
   logic [2:0]   destination_free;
+  logic         destination_waiting;
   logic [1:0]   status_next;
   logic         message_ok;
   logic         finish_message;
@@ -229,8 +234,9 @@ module dbg_config #(
       end else if (abort_at != 3'd0) begin
         view.aborted = 1'b1;
         view.drop  = abort_at;
-      end else if (words > {1'b0, head_length} && free >= needed) begin
-        view.ready = 1'b1;
+      end else if (words > {1'b0, head_length}) begin
+        view.ready   = free >= needed;
+        view.waiting = free < needed;
       end
     end
     return view;
@@ -270,6 +276,24 @@ module dbg_config #(
       last_was_host_q <= 1'b0;
     end else if (start_host || start_cpu) begin
       last_was_host_q <= start_host;
+    end
+  end
+
+  // WAITING PACKETS
+  // Messages to a source are refused from the cycle in which its complete packet has no room
+  // until that packet starts, so the other side cannot keep taking the room. The flag stays
+  // set while the packet waits for its turn, and is held low while the source's own message
+  // runs, since that message is still at the head. It is registered to keep the views out
+  // of DECODE.
+  assign cpu_hold = ~idle & ~source_is_host_q & (opcode == OP_MESSAGE);
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
+    if (!rst_n) begin
+      host_waiting_q <= 1'b0;
+      cpu_waiting_q  <= 1'b0;
+    end else begin
+      host_waiting_q <= ~host_hold & (host_view.waiting | (host_waiting_q & host_view.ready & ~start_host));
+      cpu_waiting_q  <= ~cpu_hold & (cpu_view.waiting | (cpu_waiting_q & cpu_view.ready & ~start_cpu));
     end
   end
 
@@ -354,7 +378,8 @@ module dbg_config #(
 
   // STATUS OF THE RESPONSE
   assign location_ok      = buffer_count != 2'd0 && ({1'b0, header_q[12:0]} + {12'b0, buffer_count}) <= BUFFER_LOCATIONS;
-  assign destination_free = source_is_host_q ? cpu_return_free : host_return_free;
+  assign destination_free    = source_is_host_q ? cpu_return_free : host_return_free;
+  assign destination_waiting = source_is_host_q ? cpu_waiting_q : host_waiting_q;
 
   always_comb begin
     case (opcode)
@@ -369,7 +394,7 @@ module dbg_config #(
   end
 
   assign refused     = ((opcode == OP_BUF_READ || opcode == OP_MBIST) && owner != 2'd0)
-                     | (opcode == OP_MESSAGE && destination_free <= {1'b0, length});
+                     | (opcode == OP_MESSAGE && (destination_free <= {1'b0, length} || destination_waiting));
   assign status_next = error ? STATUS_ERROR : refused ? STATUS_REFUSED : STATUS_OK;
   assign message_ok  = opcode == OP_MESSAGE && status_q == STATUS_OK;
 

@@ -17,6 +17,7 @@ module dbg_mailbox #(
   input  logic         push,
   input  logic [31:0]  push_word,
   input  logic         push_header,
+  input  logic         push_gap,
   input  logic         pop,
   output logic         response_valid,
   output logic [31:0]  response_word,
@@ -47,10 +48,8 @@ module dbg_mailbox #(
   logic        write_q;
   logic [1:0]  offset_q;
   logic        write_done;
-  logic [31:0] write_data_q;
-  logic        push_q;
-  logic        push_header_q;
-  logic        clear_q;
+  logic        window_push;
+  logic        window_clear;
 
   logic [3:0][33:0] window_entry;
   logic [1:0]  window_read_q;
@@ -75,7 +74,6 @@ module dbg_mailbox #(
   logic [8:0]  status_next;
 
   logic        host_full;
-  logic        host_gap_q;
   logic        host_read_blocked;
   logic        core_write_blocked;
   logic [2:0]  response_words;
@@ -97,42 +95,26 @@ module dbg_mailbox #(
   end
 
   // DATA PHASE
-  assign write_done = write_q & bus_hready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data_q  <= '0;
-      push_header_q <= 1'b0;
-    end else if (write_done) begin
-      write_data_q  <= bus_hwdata;
-      push_header_q <= offset_q[0];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      push_q  <= 1'b0;
-      clear_q <= 1'b0;
-    end else begin
-      push_q  <= write_done & ~offset_q[1];
-      clear_q <= write_done & (offset_q == 2'd3);
-    end
-  end
+  assign write_done   = write_q & bus_hready;
+  assign window_push  = write_done & ~offset_q[1];
+  assign window_clear = write_done & (offset_q == 2'd3) & bus_hwdata[7];
 
   // WINDOW INPUT
-  // A word pushed while the input is full is dropped, and the next word that
-  // is stored carries the gap flag so that the decoder aborts its packet.
-  assign window_accept     = push_q & ~window_count_q[2];
-  assign window_drop       = push_q & window_count_q[2];
+  // A write is judged against the count at the start of its data phase and
+  // stored from bus_hwdata at its end, so a status read whose address phase is
+  // that data phase already sees the word, the drop or the clear. A dropped
+  // word makes the next stored word carry the gap flag.
+  assign window_accept     = window_push & ~window_count_q[2];
+  assign window_drop       = window_push & window_count_q[2];
   assign window_count_next = window_count_q - cpu_take + {2'b0, window_accept};
-  assign overflow_next     = window_drop | (overflow_q & ~(clear_q & write_data_q[7]));
+  assign overflow_next     = window_drop | (overflow_q & ~window_clear);
   assign window_overflow   = window_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_entry <= '0;
     end else if (window_accept) begin
-      window_entry[2'(window_read_q + window_count_q[1:0])] <= {window_gap_q, push_header_q, write_data_q};
+      window_entry[2'(window_read_q + window_count_q[1:0])] <= {window_gap_q, offset_q[0], bus_hwdata};
     end
   end
 
@@ -149,7 +131,7 @@ module dbg_mailbox #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_gap_q <= 1'b0;
-    end else if (push_q) begin
+    end else if (window_push) begin
       window_gap_q <= window_drop;
     end
   end
@@ -245,19 +227,11 @@ module dbg_mailbox #(
   end
 
   // HOST TO CORE
-  always_ff @(posedge jtag_tck or negedge tck_rst_n) begin
-    if (!tck_rst_n) begin
-      host_gap_q <= 1'b0;
-    end else if (push) begin
-      host_gap_q <= host_full;
-    end
-  end
-
   dbg_async_fifo #(.WIDTH(34)) u_host_to_core (
     .wr_clk     (jtag_tck),
     .wr_rst_n   (tck_rst_n),
     .wr_push    (push),
-    .wr_data    ({host_gap_q, push_header, push_word}),
+    .wr_data    ({push_gap, push_header, push_word}),
     .wr_full    (host_full),
     .wr_free    (),
     .wr_blocked (),

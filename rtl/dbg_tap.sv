@@ -19,6 +19,7 @@ module dbg_tap #(
   output logic        push,
   output logic [31:0] push_word,
   output logic        push_header,
+  output logic        push_gap,
   output logic        pop,
   // VERSION, ALSO READ IN THE ID REGISTER
   output logic [3:0]  revision
@@ -60,6 +61,9 @@ module dbg_tap #(
   logic        shift_packet;
   logic        shift_bypass;
   logic        tck_inverted;
+  logic        push_request;
+  logic        push_allowed_q;
+  logic        push_gap_q;
   logic        tdo_q;
   logic        tdo_oe_q;
 
@@ -222,10 +226,39 @@ module dbg_tap #(
   end
 
   // PACKET TRANSFERS
-  assign pop         = state_q[CAPTURE_DR] & select_packet & response_valid;
-  assign push        = state_q[UPDATE_DR] & select_packet & dr_q[33];
-  assign push_word   = dr_q[31:0];
-  assign push_header = dr_q[32];
+  assign pop          = state_q[CAPTURE_DR] & select_packet & response_valid;
+  assign push_request = state_q[UPDATE_DR] & select_packet & dr_q[33];
+  assign push_word    = dr_q[31:0];
+  assign push_header  = dr_q[32];
+
+  // Bit 34 is kept from Capture-DR to Update-DR. Only the TAP writes the
+  // host-to-core FIFO, so room seen at capture is lost only to a reset of
+  // either side, which shows as a full FIFO while the handshake runs.
+  always_ff @(posedge jtag_tck or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      push_allowed_q <= 1'b0;
+    end else if (state_q[CAPTURE_DR] & select_packet) begin
+      push_allowed_q <= host_can_accept;
+    end else if (state_q[TEST_LOGIC_RESET] | !host_can_accept) begin
+      push_allowed_q <= 1'b0;
+    end
+  end
+
+  // A handshake that begins in the Update-DR cycle is caught by host_can_accept.
+  assign push = push_request & push_allowed_q & host_can_accept;
+
+  // Gap flag for the next word taken
+  always_ff @(posedge jtag_tck or negedge tck_rst_n) begin
+    if (!tck_rst_n) begin
+      push_gap_q <= 1'b0;
+    end else if (state_q[TEST_LOGIC_RESET]) begin
+      push_gap_q <= 1'b0;
+    end else if (push_request) begin
+      push_gap_q <= ~push;
+    end
+  end
+
+  assign push_gap = push_gap_q;
 
   // TDO ON THE FALLING EDGE
   // The kit has no falling-edge flop. The two port flops take an inverted

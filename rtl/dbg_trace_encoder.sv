@@ -128,6 +128,7 @@ module dbg_trace_encoder (
   logic        stop_now;
   logic        traced_next;
   logic        control_enable;
+  logic        control_enable_q;
   logic        clk_control;
 
   assign start_request = (state == TRACE_OFF) & cfg_trace_en & (start_mark | !start_route_armed);
@@ -176,9 +177,19 @@ module dbg_trace_encoder (
   assign traced_next = (next_state == TRACE_ON) | (next_state == TRACE_POST);
   assign control_enable = cfg_trace_en | (state != TRACE_OFF);
 
+  // The gate stays open one cycle after its enable falls, so start_dropped loads zero
+  // instead of holding STATUS.START_DROPPED set while the clock is stopped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_enable_q <= 1'b0;
+    end else begin
+      control_enable_q <= control_enable;
+    end
+  end
+
   dbg_clock_gate u_control_gate (
     .clk_in  (trace_clk),
-    .enable  (control_enable),
+    .enable  (control_enable | control_enable_q),
     .test_en (scan_en),
     .clk_out (clk_control)
   );
@@ -564,6 +575,6 @@ module dbg_trace_encoder (
   assign flush_request = (state == TRACE_FLUSH) & !e2_valid & !group_valid;
 
   // TRUNK GATE ENABLE
-  assign trace_request = control_enable | delay_enable | delay_enable_q | encode_enable | encode_enable_q;
+  assign trace_request = control_enable | control_enable_q | delay_enable | delay_enable_q | encode_enable | encode_enable_q;
 
 endmodule

@@ -5,6 +5,7 @@ module dbg_trace_packer (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         trace_active,
+  input  logic [2:0]   trace_state,
   input  logic         trace_arm,
 
   // ENCODER
@@ -30,6 +31,8 @@ module dbg_trace_packer (
   localparam logic [7:0]   OVERFLOW_PACKET = 8'h50;
   localparam logic [47:0]  SYNC_PATTERN = 48'h00_5A_A5_5A_A5_7F;   // first byte in the low bits
   localparam int           STALE_CYCLES = 2;
+  localparam logic [2:0]   TRACE_ON = 3'd1;
+  localparam logic [2:0]   TRACE_POST = 3'd2;
 
   // ROOT GATE
   logic enable;
@@ -91,14 +94,17 @@ module dbg_trace_packer (
   end
 
   // STEP 2, SYNC
-  // At most 16 bytes are left after step 1, so a due sync always goes in at once. It is
-  // held back only during the flush, when no group can follow it.
+  // At most 16 bytes are left after step 1, so a due sync goes in at once in ON and POST.
+  // It is held back from the first FLUSH cycle, because the last groups are still on
+  // their way from E1 then and must be appended ahead of the padded tail.
+  logic         sync_open;
   logic         sync_now;
   logic [127:0] sync_packet;
   logic [255:0] synced;
   logic [5:0]   synced_fill;
 
-  assign sync_now = sync_words[6] & !flush_request;
+  assign sync_open = (trace_state == TRACE_ON) | (trace_state == TRACE_POST);
+  assign sync_now = sync_words[6] & sync_open;
   assign sync_packet = {timestamp, group_reference, SYNC_PATTERN};
 
   always_comb begin

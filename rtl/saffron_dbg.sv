@@ -337,6 +337,7 @@ module saffron_dbg #(
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .trace_active         (trace_active),
+    .trace_state          (trace_state),
     .trace_arm            (trace_arm),
     .group_valid          (group_valid),
     .group_bytes          (group_bytes),
@@ -430,6 +431,7 @@ module saffron_dbg #(
   logic        push;
   logic [31:0] push_word;
   logic        push_header;
+  logic        push_gap;
   logic        pop;
   logic [3:0]  revision;
 
@@ -451,6 +453,7 @@ module saffron_dbg #(
     .push            (push),
     .push_word       (push_word),
     .push_header     (push_header),
+    .push_gap        (push_gap),
     .pop             (pop),
     .revision        (revision)
   );
@@ -488,6 +491,7 @@ module saffron_dbg #(
     .push               (push),
     .push_word          (push_word),
     .push_header        (push_header),
+    .push_gap           (push_gap),
     .pop                (pop),
     .host_take          (host_take),
     .host_hold          (host_hold),
