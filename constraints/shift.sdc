@@ -17,8 +17,8 @@ set_timing_derate -late 1.05 -net_delay
 # CASE ANALYSIS
 # Shift mode: test_mode bypasses the reset synchronisers, so both resets reach their flops directly.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable high: every clock gate is forced open and the flops take their scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that it is timed against its shift budget at every scan flop and
+# clock gate, as it falls for capture and rises for the next shift.
 
 # BANKS IN SHIFT
 # test_mode keeps every bank disabled and its clock gate closed, so no bank is clocked in shift
