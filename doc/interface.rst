@@ -70,10 +70,13 @@ Host packet over JTAG
 3. Bit 34, captured at Capture-DR of the same scan, tells the host whether that push was taken.
    Only the TAP writes this FIFO, so the push is taken exactly when bit 34 of its own scan read
    1 and neither side was reset between Capture-DR and Update-DR. A push that is not taken sets
-   the gap flag of the next word pushed.
+   the gap flag of the next word taken. A reset of the clk_sys side counts from the TCK edge at
+   which its request reaches the TCK side through the synchroniser, up to three TCK edges after
+   ``rst_sys_n`` asserts. A push at an earlier Update-DR is taken and its word is lost with the
+   FIFO's contents.
 4. The decoder executes the packet once the header and all the words that its length field
    counts are stored. The response goes into the core-to-host FIFO never split by another
-   packet's words.
+   packet's words. While the packet waits for room there, MESSAGEs from the CPU are refused.
 5. Every Capture-DR with PACKET selected removes the oldest response word, if there is one, and
    captures it with bit 33 set. The host must keep every word captured with bit 33 set, because
    it is not offered again. A scan that shifts in bit 33 clear pushes nothing and only collects
@@ -98,7 +101,8 @@ CPU packet through the window
 2. It writes the header to ``WINDOW_BASE`` + 0x4 and the data words to ``WINDOW_BASE`` + 0x0.
    Each write pushes the ``bus_hwdata`` of its completion cycle.
 3. The decoder executes the packet once all its words are stored and the response fits in the
-   free entries of the inbox.
+   free entries of the inbox. While the packet waits for room there, MESSAGEs from the host are
+   refused.
 4. The CPU polls ``MBOX_STATUS`` (inbox words, header bit) or ``PEEK`` and takes each response
    word with one ``INBOX`` read. An empty inbox reads 0. The words of a response reach the inbox
    one at a time, so the CPU reads with ``INBOX`` only words that ``MBOX_STATUS[2:0]`` counts.
@@ -111,7 +115,10 @@ also captured, matched and traced.
 The window's registers are read through one mux from clk_sys registers, so a window read shows
 the state at the start of its data phase. It therefore sees every window write and every
 ``INBOX`` read that completed in an earlier cycle, the access just before it included, and two
-back-to-back ``INBOX`` reads return consecutive words.
+back-to-back ``INBOX`` reads return consecutive words. This holds for every field of
+``MBOX_STATUS``. A read whose address phase is the data phase of a window write shows the free
+entries without that word, bit 7 set if the write was dropped, and bit 7 clear after an
+``MBOX_CLEAR`` of it.
 
 Window accesses that the specification does not list:
 
@@ -135,8 +142,9 @@ Trace session
 4. A stop mark moves the trace to POST. With ``POST_COUNT`` = N, exactly the transactions that
    complete in the N cycles after the stop transaction's completion cycle are still traced. Each transaction reaches E1 a fixed five cycles after it completes, so this
    equals N cycles counted at E1.
-5. In FLUSH the open word is padded with zeros and written. The trace is then STOPPED and the
-   owner is idle. ``TRACE_PTR`` gives the next word to be written.
+5. In FLUSH the groups of the last traced transactions are appended, and the open word is then
+   padded with zeros and written. No sync packet is placed in FLUSH. The trace is then STOPPED
+   and the owner is idle. ``TRACE_PTR`` gives the next word to be written.
 6. The buffer is read with ``BUF_READ``. Location l is bank ``l mod 4`` of word ``l / 4``, so a
    128-bit word takes two packets (3 and 1 locations). Without ``WRAPPED`` the trace is words 0
    to ``TRACE_PTR`` - 1. With ``WRAPPED`` the oldest word is at ``TRACE_PTR``, and parsing
@@ -183,16 +191,25 @@ Packets and the mailbox
      - The write executed later stands. The order between the sources is free, apart from
        alternation.
    * - CPU write to a full window input
-     - Dropped without a response. ``MBOX_STATUS`` bit 7 is set and the next word pushed carries
+     - Dropped without a response. ``MBOX_STATUS`` bit 7 is set and the next word stored carries
        a gap flag. The input counts as full when it held four words at the start of the data
        phase, so an entry freed by the decoder in that cycle does not take the write.
-   * - Host push into a full host-to-core FIFO, or one in reset
-     - Dropped. Bit 34 of that scan read 0, and the next word pushed carries a gap flag.
+   * - Host push whose scan captured bit 34 = 0, or with a reset of either side between its
+       Capture-DR and Update-DR
+     - Dropped, even when the FIFO has room at Update-DR. The next word taken carries a gap
+       flag.
    * - MESSAGE to a full destination (the inbox, or the core-to-host FIFO) or to a host side in
        reset
      - REFUSED header to the source. The packet is consumed and nothing is delivered. Room is
        judged on the clk_sys side, so space that the host has just freed may not count yet, and
        the outcome is then free.
+   * - MESSAGE to a source whose complete packet has found no room in its return path and has
+       not been started (a host packet and the core-to-host FIFO, a CPU packet and the inbox)
+     - REFUSED header to the sender. The packet is consumed and nothing is delivered. The
+       waiting packet is executed at the latest when its source has taken as many words as its
+       response has, counted from the cycle in which it is complete. This is judged in the
+       cycle in which the decoder starts the message, so for a packet that is completed in that
+       cycle the outcome is free.
    * - A header is stored while the packet before it at the same source is incomplete
      - The incomplete packet's words are discarded and ``STATUS.HOST_ABORT`` or
        ``STATUS.CPU_ABORT`` is set. The new header begins a packet.
@@ -209,7 +226,9 @@ Packets and the mailbox
        are discarded until its next header.
    * - ``rst_sys_n`` while a host packet is in the host-to-core FIFO
      - The words are dropped. Host pushes are not taken until the reset handshake ends (bit 34
-       reads 0). If one was made, the first word taken afterwards carries a gap flag.
+       reads 0). A scan whose Capture-DR came before the reset is not taken either, even when
+       the handshake has ended by its Update-DR. If one was made, the first word taken
+       afterwards carries a gap flag.
    * - ``jtag_trst_n``, or the TAP entering Test-Logic-Reset, while a host packet is incomplete
      - The packet is aborted and ``STATUS.HOST_ABORT`` is set. A packet already executed keeps
        its effect, and its response words not yet read are lost.
@@ -240,6 +259,8 @@ Trace, buffer owner and MBIST
      - Dropped, ``STATUS.START_DROPPED`` set, trace stays OFF. A later start mark can still start
        it once the owner is idle. Without a start route the start is tried again in every cycle,
        and ``START_DROPPED`` is set in each, until the owner is idle and the trace starts.
+       Clearing ``TRACE_EN`` ends the retries, so a write of 1 to ``CLEAR`` bit 18 then clears
+       ``START_DROPPED``.
    * - ``BUF_READ`` or ``MBIST`` while the owner is trace, readout or MBIST
      - REFUSED, with no effect on the buffer. This includes an ``MBIST`` during a run.
    * - ``BUF_READ`` from both sources

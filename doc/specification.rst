@@ -247,6 +247,8 @@ The trace has the states OFF, ON, POST, FLUSH and STOPPED, read in ``STATUS.TRAC
   the start route is not armed. The start needs the buffer owner to be idle. A start that
   would happen while readout or MBIST owns the buffer is dropped and sets ``STATUS.START_DROPPED``.
   Without a start route the start is tried again in every cycle until the buffer is free.
+  Clearing ``TRACE_EN`` ends the retries, so a write of 1 to ``CLEAR`` bit 18 then clears
+  ``START_DROPPED``.
   Without a start route the delay line is stopped until the trace starts, so the trace begins
   with the first transaction that completes after the edge that executes the arm, or, for a
   start tried again, after the edge at which the owner becomes idle.
@@ -348,8 +350,10 @@ The packer keeps a 32-byte staging register. In every cycle of an active trace, 
    on.
 
 A sync becomes due in the cycle after the 64th word written since the arm or the last sync,
-since the word count is a register. It is placed in the first cycle of the active trace in
-which it is due, idle cycles included, but not in FLUSH. Its timestamp is the count in that cycle. The word count restarts when it is placed.
+since the word count is a register. It is placed in the first cycle of ON or POST at the
+packer in which it is due, idle cycles included. No sync is placed from the first FLUSH cycle
+on, including the two FLUSH cycles in which the groups of the last two traced transactions
+reach the packer and are appended as in ON. Its timestamp is the count in that cycle. The word count restarts when it is placed.
 
 Drops. A group that does not fit is a *no-fit drop*: the packer sends a reference reset to the
 encoder and, for that cycle and the next two, takes only self-contained groups, because the
@@ -363,7 +367,8 @@ Pipeline, counted from the completion cycle 0: E1 (encoding, compression, refere
 state) is loaded at edge 5, so a group's timestamp is the count in cycle 5. E2 assembles the group
 at edge 6. The packer decides on the group in cycle 7 and its staging is updated at edge 8. With
 a stop transaction at E1 in cycle s and ``POST_COUNT`` = N, the transactions at E1 in cycles s+1
-to s+N are traced and FLUSH begins in cycle s+N+1. FLUSH writes at most two words.
+to s+N are traced and FLUSH begins in cycle s+N+1. FLUSH writes at most four words: one in each of the two cycles in which the last groups arrive,
+and at most two for the bytes that remain.
 
 At one 16-byte group per cycle (a word data access with timestamp), the packer writes one word
 per cycle. A sync behind a partial word then drops one or two groups, each marked by an overflow
@@ -443,12 +448,16 @@ bits    shifted in                     captured
 31:0    word                           response word
 32      header flag                    response header flag
 33      write: push the word           response valid (a word was taken from the FIFO)
-34      ignored                        host-to-core FIFO can accept a word
+34      ignored                        host-to-core FIFO can accept this scan's push
 ======  =============================  =========================================================
 
 Capture-DR takes the oldest word of the core-to-host FIFO if there is one, and removes it.
-Update-DR pushes the shifted word into the host-to-core FIFO when bit 33 is set. A push into a
-full FIFO, or one in reset, is dropped, and the next word pushed carries a gap flag. The TAP
+Update-DR pushes the shifted word into the host-to-core FIFO when bit 33 is set, bit 34 of the
+same scan was captured as 1, and neither side has been reset since that Capture-DR. The TAP
+keeps the captured bit 34 in a TCK flop until Update-DR and clears it while the FIFO's write
+side shows the reset handshake, which is how the TCK side sees ``jtag_trst_n``,
+Test-Logic-Reset and ``rst_sys_n``. A push that is not taken sets the gap flag of the next word
+that the FIFO takes. The TAP
 port flops are placed at the north pins. ``jtag_tdo`` and ``jtag_tdo_oe`` leave from a flop on
 an inverted TCK branch. Test-Logic-Reset is entered by ``jtag_trst_n`` or by five TCK cycles
 with TMS high.
@@ -508,8 +517,10 @@ offset  access     function
 MBOX_STATUS: bits [2:0] inbox words, bit 3 the oldest inbox word is a header, bits [6:4] free
 entries of the window input, bit 7 window overflow (sticky), bit 8 the host side is in reset.
 
-* The window input and the inbox are four entries each. A write to a full window input is
-  dropped and sets bit 7, and the next word pushed carries a gap flag.
+* The window input and the inbox are four entries each. A window write is judged against the
+  count of the window input at the start of its data phase and stored at the end of that data
+  phase. A write to a full input is dropped and sets bit 7, and the next word stored carries a
+  gap flag. An ``MBOX_CLEAR`` takes effect at the same edge.
 * The window decode, the window registers and the inbox run whenever the clk_sys domain is out
   of reset, whatever ``DEBUG_EN`` is.
 * ``mbox_hrdata`` is driven from clk_sys registers through one mux selected by registered
@@ -559,10 +570,9 @@ ABORT       0       0                         header (no effect, OK)
 A response header echoes the opcode, tag and argument and gives the status and the number of
 data words that follow. A wrong length, opcode, register address or location gives ERROR, and
 so do a BUF_READ count of 0 and a range past location 6,143. REG_READ and REG_WRITE need
-argument bits 15:8 at zero, else ERROR. The argument of MBIST, MESSAGE and ABORT, and bit 13
-of a BUF_READ argument, are not checked. A
-BUF_READ or MBIST while the buffer owner is not idle, or a MESSAGE to a full or reset
-destination, gives REFUSED.
+argument bits 15:8 at zero, else ERROR. The argument of MBIST, MESSAGE and ABORT, and bit 13 of
+a BUF_READ argument, are not checked. A BUF_READ or MBIST while the buffer owner is not idle,
+or a MESSAGE to a full or reset destination or to one with a waiting packet, gives REFUSED.
 
 Decoder. One decoder in the clk_sys domain executes packets from two sources, the host (the
 host-to-core FIFO) and the CPU (the window input). Its rules:
@@ -572,6 +582,12 @@ host-to-core FIFO) and the CPU (the window input). Its rules:
 * A packet is executed only when its response fits in the free space of the source's return
   path (the core-to-host FIFO for the host, the inbox for the CPU). A message also needs room
   for the whole packet at the destination, else it is refused at once.
+* A message is also refused while its destination source has a waiting packet. A packet is
+  waiting from the first cycle in which it is complete and its response does not fit in its
+  return path until the decoder starts it, even if it fits by then. The decoder judges this in
+  the cycle in which it starts the message. A packet is therefore executed once its source has
+  taken at most as many words from its return path as its response has (four at most),
+  counted from the cycle in which it is complete.
 * When both sources have an executable packet, the decoder alternates between them.
 * A word without header flag at the head of a source is discarded. A header, or a word with a
   gap flag, found before a packet is complete aborts that packet: its words are discarded and
@@ -670,7 +686,8 @@ configuration               observe          a packet pending or executing
 sticky status bits          none             a set or clear strobe of a sticky bit, or MBIST
                                              done changing
 delay line                  trace            start route armed or trace active
-trace control               trace            ``TRACE_EN`` set or trace state not OFF
+trace control               trace            ``TRACE_EN`` set or trace state not OFF, and one
+                                             cycle after that falls
 encoder                     trace            trace active (ON, POST, FLUSH)
 packer                      trace            trace active, or the arm strobe of a
                                              ``TRACE_EN`` write
@@ -687,8 +704,8 @@ The always-on branch of clk_sys feeds what must run whenever the domain is out o
 no trunk or root gate above it: the mailbox window, inbox and the clk_sys sides of both FIFOs
 (with the register gates that synthesis adds there), the pointer and reset synchronisers,
 capture's valid flag and its ``hready`` and ``htrans`` copies (behind the capture copy gate,
-held open), and the ``_q`` flops that hold the buffer, packer, delay line and encoder gates
-open for one more cycle.
+held open), and the ``_q`` flops that hold the buffer, packer, delay line, trace control and
+encoder gates open for one more cycle.
 
 The trigger root gate and the sticky status gate stay on clk_sys without a trunk gate. Their
 enables are decoded from register writes and source aborts late in the cycle, and in the first
