@@ -724,8 +724,8 @@ tied gates. A sink is a flop or one clock pin of a bank.
 =================================================================  =====  ======  =========
 gate path below the clk_sys port                                   gates  sinks   reg gates
 =================================================================  =====  ======  =========
-none                                                               0      57
-register gate (mailbox)                                            1      456     17
+none                                                               0      56
+register gate (mailbox)                                            1      423     16
 capture copy gate                                                  1      5
 observe, capture root                                              2      102
 observe, capture root, register gate                               3      198     1
@@ -734,7 +734,7 @@ observe, data comparator root (4 gates)                            2      8
 trigger root                                                       1      10
 trigger root, register gate                                        2      64      2
 observe, cross-trigger root                                        2      9
-observe, configuration root                                        2      23
+observe, configuration root                                        2      25
 observe, configuration root, register gate                         3      1,585   72
 sticky gate                                                        1      7
 observe, timestamp gate, register gate                             3      50      3
