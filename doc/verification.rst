@@ -24,9 +24,12 @@ run                          what it checks
                              until ``CLEAR`` clears it
 ``test=jtag``                IDCODE, BYPASS, packets over JTAG, a host that stops
                              mid-readout, messages both ways, a push not taken although
-                             an entry was freed before its Update-DR, and a packet from
+                             an entry was freed before its Update-DR, a packet from
                              each side answered within a bound while the other side
-                             keeps sending messages to it
+                             keeps sending messages to it, and a host message that is
+                             refused while a CPU ``BUF_READ`` waits for inbox room but
+                             delivered once that packet has started, with a second CPU
+                             packet still stored behind it
 ``test=window``              the window from reset with debug disabled, a halt, messages,
                              a window overflow in mid-packet, and ``MBOX_STATUS`` read
                              right behind a window write, a dropped write and an

@@ -46,6 +46,7 @@ module saffron_dbg_tb;
   localparam logic [3:0] OP_BUF_READ  = 4'd3;
   localparam logic [3:0] OP_MBIST     = 4'd4;
   localparam logic [3:0] OP_MESSAGE   = 4'd5;
+  localparam logic [3:0] OP_ABORT     = 4'd6;
 
   localparam logic [1:0] ST_OK      = 2'd0;
   localparam logic [1:0] ST_ERROR   = 2'd1;
@@ -1732,6 +1733,139 @@ module saffron_dbg_tb;
                                               delivered, accepted));
   endtask
 
+  // MESSAGE BEHIND A STARTED PACKET
+  localparam int ORDER_REFUSED = 0, ORDER_BETWEEN = 1, ORDER_AFTER = 2, ORDER_BAD = 3;
+
+  // The inbox holds two words, so the CPU's BUF_READ of three words waits while a host message
+  // would still fit, and the ABORT behind it fits. The CPU makes room `offset` cycles after the
+  // host's scan of the message data enters Exit1-DR, and then reads INBOX in every cycle so
+  // that the ABORT and the message keep finding room.
+  task automatic message_against_waiting_packet(int round, int offset, output int order);
+    logic [31:0] filler, buffer_request, abort_request, message, data, response, value;
+    logic [31:0] ok_response;
+    logic [31:0] seen [$];
+    logic [31:0] between [$], after [$], refused [$];
+    bit          header;
+    int          last, quiet;
+
+    // inbox at two words
+    filler = packet_header(OP_MESSAGE, 1, 8'(8'h90 + round), 16'h0);
+    host_send(filler, 1'b1);
+    host_send(32'h9000_0000 + 32'(round), 1'b0);
+    host_recv(response, header);
+    check_response("host message that leaves two inbox entries", filler, response, ST_OK, 0);
+    window_wait_inbox(2);
+
+    // BUF_READ waiting for room, ABORT behind it
+    buffer_request = packet_header(OP_BUF_READ, 0, 8'(8'hA0 + round), {2'd2, 1'b0, 13'd0});
+    abort_request = packet_header(OP_ABORT, 0, 8'(8'hB0 + round), 16'h0);
+    window_send(buffer_request, 1'b1);
+    window_send(abort_request, 1'b1);
+    cpu_idle(8);
+    window_status(value);
+    if (value[2:0] !== 3'd2 || value[6:4] !== 3'd2) begin
+      fail($sformatf("BUF_READ without inbox room did not wait: MBOX_STATUS %08h", value));
+    end
+
+    // host message, room made against its last scan
+    message = packet_header(OP_MESSAGE, 1, 8'(8'hC0 + round), 16'h0);
+    data = 32'hC000_0000 + 32'(round);
+    host_send(message, 1'b1);
+    fork
+      host_send(data, 1'b0);
+      begin
+        wait (tap_state == EXIT1_DR);
+        repeat (offset) @(posedge clk_sys);
+        for (int i = 0; i < 24; i++) last = cpu_push(make_transfer(WINDOW_BASE, 0, 32'h0));
+        cpu_wait(last);
+      end
+    join
+    for (int i = last - 23; i <= last; i++) begin
+      if (completion_data[i] !== 32'h0) seen.push_back(completion_data[i]);
+    end
+    host_recv(response, header);
+
+    // drain
+    quiet = 0;
+    for (int i = 0; i < 40 && quiet < 3; i++) begin
+      window_status(value);
+      if (value[2:0] != 3'd0) begin
+        window_take(value);
+        seen.push_back(value);
+        quiet = 0;
+      end else begin
+        cpu_idle(8);
+        quiet++;
+      end
+    end
+
+    // The buffer words are taken as read, because only the order of the packets is judged.
+    refused = '{filler, 32'h9000_0000 + 32'(round),
+                {buffer_request[31:28], 2'd2, ST_OK, buffer_request[23:0]},
+                seen.size() > 3 ? seen[3] : 32'h0, seen.size() > 4 ? seen[4] : 32'h0};
+    between = refused;
+    after = refused;
+    refused.push_back({abort_request[31:28], 2'd0, ST_OK, abort_request[23:0]});
+    between.push_back(message);
+    between.push_back(data);
+    between.push_back(refused[5]);
+    after.push_back(refused[5]);
+    after.push_back(message);
+    after.push_back(data);
+    ok_response = {message[31:28], 2'd0, ST_OK, message[23:0]};
+    if (seen == between && response === ok_response) begin
+      order = ORDER_BETWEEN;
+    end else if (seen == after && response === ok_response) begin
+      order = ORDER_AFTER;
+    end else if (seen == refused &&
+                 response === {message[31:28], 2'd0, ST_REFUSED, message[23:0]}) begin
+      order = ORDER_REFUSED;
+    end else begin
+      order = ORDER_BAD;
+      fail($sformatf("offset %0d: host message response %08h with %0d inbox words", offset,
+                     response, seen.size()));
+      foreach (seen[i]) $display("  inbox word %0d: %08h", i, seen[i]);
+    end
+  endtask
+
+  // Host and CPU run on unrelated clocks, so the offset at which the message runs just after
+  // the BUF_READ has started is found by bisection. Too early, the ABORT runs first and the
+  // message after it. Too late, the message meets the waiting BUF_READ and is refused.
+  task automatic check_message_after_waiting_packet();
+    int low, high, offset, order, round;
+    bit found;
+
+    // refused while the BUF_READ waits
+    message_against_waiting_packet(0, 47, order);
+    if (order == ORDER_BETWEEN || order == ORDER_AFTER) begin
+      fail("host message delivered although the CPU's BUF_READ was waiting for inbox room");
+    end
+
+    // delivered once it has started
+    low = 0;
+    high = 46;
+    round = 1;
+    found = 0;
+    while (!found && low <= high && round < 8) begin
+      offset = (low + high) / 2;
+      message_against_waiting_packet(round, offset, order);
+      round++;
+      if (order == ORDER_BETWEEN) begin
+        found = 1;
+      end else if (order == ORDER_AFTER) begin
+        low = offset + 1;
+      end else if (order == ORDER_REFUSED) begin
+        high = offset - 1;
+      end else begin
+        break;
+      end
+    end
+    if (!found && order != ORDER_BAD) begin
+      fail($sformatf("no host message ran between a started CPU BUF_READ and the ABORT behind it: refused from offset %0d, after the ABORT below it",
+                     high + 1));
+    end
+  endtask
+
   task automatic test_jtag();
     logic [3:0] ir_captured;
     logic [63:0] data_out;
@@ -1854,6 +1988,7 @@ module saffron_dbg_tb;
     check_push_after_full_capture();
     check_host_packet_against_messages();
     check_cpu_packet_against_messages();
+    check_message_after_waiting_packet();
   endtask
 
   // A write and a read in consecutive cycles, the read's address phase in the write's data
