@@ -828,9 +828,13 @@ ECO level
 ---------
 
 Release 1.3 is a metal ECO on the routed database of release 1.2: bits 31 to 16 of the ID
-register read the four revision tie nets of the TAP, and the version becomes 2. The RTL,
-constraints and flow scripts of release 1.2 stay as they are, so ``make signoff`` still
-rebuilds its database bit for bit. The RTL, model and bench change is ``eco/revision_2.patch``
+register read the four revision tie nets of the TAP, and the version becomes 2. Its files stay
+in ``eco/`` but are no longer included by the Makefile or run by CI, since the RTL now carries
+the change and both dies are laid out from it. They run at commit 2f90d93, where
+``make signoff`` still rebuilt release 1.2's database bit for bit and ``eco-signoff`` built
+the level on it, with the sign-off configuration then at ``signoff/saffron_dbg_eco.toml``
+(now ``eco/saffron_dbg_eco.toml``). The rest of this section describes the level at that
+commit. The RTL, model and bench change is ``eco/revision_2.patch``
 and the database change is ``eco/revision_2.tcl``. ``eco/eco.mk`` builds the level in
 ``build/eco`` from ``build/backend/final.odb``, and each stage is stamped with
 ``flow/stamp.py`` like the flow's stages:
@@ -936,13 +940,13 @@ command was not run on the whole level, so these figures say nothing about the E
 Compact level
 -------------
 
-Release 2.0 is the compact die, ``saffron_dbg_compact`` (Saffron-DBG specification, section
-Compact floorplan). Its netlist comes from the ECO level's patched copy of the RTL, and
+Release 2.0 has a second die, the compact die ``saffron_dbg_compact`` (Saffron-DBG
+specification, section Compact floorplan), of the same RTL as the first, and
 ``flow/compact.mk`` builds it in ``build/compact`` by running the top Makefile again with
 ``LEVEL_CONFIG=flow/compact.tcl`` and the level's own folders. ``flow/config.tcl`` sources
 that file last, so every stage script, and every own check that reads the flow's settings,
 sees the compact settings in that make. Each stage is stamped with the sections of both
-files, and release 1.2's stamps are those of release 1.3.
+files.
 
 ========================  ======================================================================
 target                    result
@@ -958,8 +962,8 @@ target                    result
                           ``build/signoff/saffron_dbg_compact``, then every own check
 ========================  ======================================================================
 
-``make signoff`` runs the compact level beside release 1.2's level and its ECO level, each
-at its own thread count (eight and seven). The own checks are release 1.2's, on the level's
+``make signoff`` runs the compact level beside the first die's level, each at its own
+thread count (eight and seven). The own checks are release 1.2's, on the level's
 folders, and the estimate correlation below.
 
 Estimate correlation
