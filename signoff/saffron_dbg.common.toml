@@ -99,5 +99,5 @@ reason = "Gray pointers, reset requests and acknowledgements of the two mailbox 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mailbox.u_host_to_core.storage", "u_mailbox.u_core_to_host.storage"]
-modes = ["func", "mbist"]
-reason = "FIFO words, read only below the synchronised write pointer"
+modes = ["func", "shift", "mbist"]
+reason = "FIFO words, read only below the synchronised write pointer; in shift too, where scan_en is timed and capture cycles take the functional paths"
