@@ -29,7 +29,10 @@ run                          what it checks
                              keeps sending messages to it, and a host message that is
                              refused while a CPU ``BUF_READ`` waits for inbox room but
                              delivered once that packet has started, with a second CPU
-                             packet still stored behind it
+                             packet still stored behind it, and a host message refused
+                             when it runs after a CPU ``BUF_READ`` whose ``REG_READ``
+                             behind it waited for inbox room, fits again and has not
+                             started
 ``test=window``              the window from reset with debug disabled, a halt, messages,
                              a window overflow in mid-packet, and ``MBOX_STATUS`` read
                              right behind a window write, a dropped write and an

@@ -1866,6 +1866,173 @@ module saffron_dbg_tb;
     end
   endtask
 
+  // MESSAGE AGAINST A PACKET THAT FITS AGAIN
+  localparam int CROSS_EARLY = 0, CROSS_REFUSED = 1, CROSS_LATE = 2, CROSS_BAD = 3;
+
+  task automatic window_drain(ref logic [31:0] taken [$]);
+    logic [31:0] value;
+    int          quiet;
+    quiet = 0;
+    for (int i = 0; i < 40 && quiet < 3; i++) begin
+      window_status(value);
+      if (value[2:0] != 3'd0) begin
+        window_take(value);
+        taken.push_back(value);
+        quiet = 0;
+      end else begin
+        cpu_idle(8);
+        quiet++;
+      end
+    end
+  endtask
+
+  // The CPU's BUF_READ of three words fills the inbox until the REG_READ behind it waits. From
+  // `first_take` on the CPU reads INBOX in every cycle, so the REG_READ fits again before the
+  // BUF_READ ends. A host message that is complete by then runs next, because the CPU was
+  // served last, and must still be refused. A zero read between the second and third buffer
+  // words shows that the inbox was empty when the BUF_READ ended.
+  task automatic message_against_fitting_packet(int round, int offset, int first_take,
+                                                logic [31:0] buffer_words [3], output int order);
+    logic [31:0] buffer_request, read_request, message, data, response;
+    logic [31:0] expected [$], early [$], late [$], between [$], taken [$], words [$];
+    logic [2:0]  inbox_count;
+    bit          header, emptied;
+    int          first, last, second, third;
+
+    buffer_request = packet_header(OP_BUF_READ, 0, 8'(8'hD0 + round), {2'd3, 1'b0, 13'd0});
+    read_request = packet_header(OP_REG_READ, 0, 8'(8'hD8 + round), {8'h0, R_ID});
+    message = packet_header(OP_MESSAGE, 1, 8'(8'hC8 + round), 16'h0);
+    data = 32'hC800_0000 + 32'(round);
+
+    // CPU stream started `offset` cycles after the message data scan enters Exit1-DR
+    host_send(message, 1'b1);
+    fork
+      host_send(data, 1'b0);
+      begin
+        wait (tap_state == EXIT1_DR);
+        repeat (offset) @(posedge clk_sys);
+        first = cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1, buffer_request));
+        void'(cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1, read_request)));
+        for (int i = 2; i < first_take; i++) begin
+          void'(cpu_push(make_transfer(WINDOW_BASE + 32'h8, 0, 32'h0)));
+        end
+        for (int i = 0; i < 40; i++) last = cpu_push(make_transfer(WINDOW_BASE, 0, 32'h0));
+        cpu_wait(last);
+      end
+    join
+    inbox_count = completion_data[first + first_take - 1][2:0];
+    for (int i = first + first_take; i <= last; i++) taken.push_back(completion_data[i]);
+    host_recv(response, header);
+
+    window_drain(taken);
+
+    // Every packet word is non-zero, so a zero read is an empty inbox.
+    second = -1;
+    third = -1;
+    foreach (taken[i]) begin
+      if (taken[i] !== 32'h0) begin
+        words.push_back(taken[i]);
+        if (words.size() == 3) second = i;
+        if (words.size() == 4) third = i;
+      end
+    end
+    emptied = 0;
+    for (int i = second + 1; i < third; i++) begin
+      if (taken[i] === 32'h0) emptied = 1;
+    end
+    expected = '{{buffer_request[31:28], 2'd3, ST_OK, buffer_request[23:0]},
+                 buffer_words[0], buffer_words[1], buffer_words[2],
+                 {read_request[31:28], 2'd1, ST_OK, read_request[23:0]}, ID_VALUE};
+    early = '{message, data, expected[0], expected[1], expected[2], expected[3], expected[4],
+              expected[5]};
+    late = '{expected[0], expected[1], expected[2], expected[3], expected[4], expected[5],
+             message, data};
+    between = '{expected[0], expected[1], expected[2], expected[3], message, data, expected[4],
+                expected[5]};
+    if (words == early && response === {message[31:28], 2'd0, ST_OK, message[23:0]}) begin
+      order = CROSS_EARLY;
+    end else if (words == late && response === {message[31:28], 2'd0, ST_OK, message[23:0]}) begin
+      order = CROSS_LATE;
+    end else if (words == expected &&
+                 response === {message[31:28], 2'd0, ST_REFUSED, message[23:0]} &&
+                 inbox_count >= 3'd3 && emptied) begin
+      order = CROSS_REFUSED;
+    end else begin
+      order = CROSS_BAD;
+      if (words == between) begin
+        fail($sformatf("offset %0d: host message delivered after the CPU's BUF_READ although the REG_READ behind it had waited for inbox room and had not started",
+                       offset));
+      end else begin
+        fail($sformatf("offset %0d: host message response %08h, %0d inbox words, MBOX_STATUS count %0d before the first INBOX read",
+                       offset, response, words.size(), inbox_count));
+      end
+      for (int i = 0; i <= third + 4 && i < taken.size(); i++) begin
+        $display("  inbox read %0d: %08h", i, taken[i]);
+      end
+    end
+  endtask
+
+  // BUF_READ timing is not specified, so a CPU-only pass first finds the MBOX_STATUS read that
+  // shows three inbox words, and INBOX reads start right after it. The host message is then
+  // moved against the CPU stream by bisection, as for the waiting BUF_READ above.
+  task automatic check_message_after_fitting_packet();
+    logic [31:0] buffer_request, read_request, value;
+    logic [31:0] buffer_words [3];
+    logic [31:0] taken [$];
+    int          first, last, first_take, low, high, offset, order, round;
+    bit          found;
+
+    // BUF_READ timing through MBOX_STATUS
+    window_status(value);
+    if (value[2:0] !== 3'd0) fail($sformatf("inbox not empty: MBOX_STATUS %08h", value));
+    buffer_request = packet_header(OP_BUF_READ, 0, 8'hCF, {2'd3, 1'b0, 13'd0});
+    read_request = packet_header(OP_REG_READ, 0, 8'hD7, {8'h0, R_ID});
+    first = cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1, buffer_request));
+    void'(cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1, read_request)));
+    for (int i = 2; i < 42; i++) last = cpu_push(make_transfer(WINDOW_BASE + 32'h8, 0, 32'h0));
+    cpu_wait(last);
+    first_take = 0;
+    for (int i = 2; i < 42 && first_take == 0; i++) begin
+      if (completion_data[first + i][2:0] >= 3'd3) first_take = i + 1;
+    end
+    window_drain(taken);
+    if (taken.size() != 6 || first_take < 3) begin
+      fail($sformatf("CPU BUF_READ and REG_READ gave %0d inbox words, three words first seen at read %0d",
+                     taken.size(), first_take - 1));
+      return;
+    end
+    check_response("CPU BUF_READ ahead of a REG_READ", buffer_request, taken[0], ST_OK, 3);
+    check_response("CPU REG_READ behind a BUF_READ", read_request, taken[4], ST_OK, 1);
+    expect_word("CPU REG_READ of ID behind a BUF_READ", taken[5], ID_VALUE);
+    for (int i = 0; i < 3; i++) begin
+      buffer_words[i] = taken[1 + i];
+      if (buffer_words[i] === 32'h0) fail($sformatf("buffer location %0d reads zero", i));
+    end
+
+    // refused while the REG_READ fits but has not started
+    low = 0;
+    high = 30;
+    round = 0;
+    found = 0;
+    while (!found && low <= high && round < 6) begin
+      offset = (low + high) / 2;
+      message_against_fitting_packet(round, offset, first_take, buffer_words, order);
+      round++;
+      if (order == CROSS_REFUSED) begin
+        found = 1;
+      end else if (order == CROSS_EARLY) begin
+        high = offset - 1;
+      end else if (order == CROSS_LATE) begin
+        low = offset + 1;
+      end else begin
+        break;
+      end
+    end
+    if (!found && order != CROSS_BAD) begin
+      fail("no host message ran between a CPU BUF_READ and a REG_READ behind it that had waited and fitted again");
+    end
+  endtask
+
   task automatic test_jtag();
     logic [3:0] ir_captured;
     logic [63:0] data_out;
@@ -1989,6 +2156,7 @@ module saffron_dbg_tb;
     check_host_packet_against_messages();
     check_cpu_packet_against_messages();
     check_message_after_waiting_packet();
+    check_message_after_fitting_packet();
   endtask
 
   // A write and a read in consecutive cycles, the read's address phase in the write's data
