@@ -302,6 +302,18 @@ for name, (plusarg, prefix) in RUNS.items():
     windows[name] = (start, end, vcd)
 
 
+# OpenSTA's VCD reader skips a real or string value change but then reads the variable's code
+# as a time stamp when the code begins with '#', and stops. The bench's real variables are
+# dropped from the copy that it reads, which takes the activity of wires and registers only.
+def timing_vcd(vcd):
+    copy = vcd.with_name(f"{vcd.stem}_sta.vcd")
+    with open(vcd) as source, open(copy, "w") as target:
+        for line in source:
+            if line[:1] not in ("r", "R", "s", "S"):
+                target.write(line)
+    return copy
+
+
 # SRAM ENERGY
 # Liberty groups as nested dictionaries: kind, name, attributes and subgroups.
 def liberty_groups(text):
@@ -468,7 +480,7 @@ tree = {}
 for name, (start, end, vcd) in windows.items():
     environment = dict(os.environ, POWER_LIBERTY=f"{CELL_LIBERTY} {SRAM_LIBERTY}", POWER_NETLIST=str(netlist_path),
                        POWER_TOP=arguments.top, POWER_SDC=" ".join(sdc_files), POWER_SPEF=arguments.spef or "",
-                       POWER_VCD=str(vcd), POWER_SCOPE=f"{bench_top}/dut", POWER_MACRO=MACRO,
+                       POWER_VCD=str(timing_vcd(vcd)), POWER_SCOPE=f"{bench_top}/dut", POWER_MACRO=MACRO,
                        POWER_ODB=str(database or ""))
     report_path = folder / f"{vcd.stem}_power.txt"
     with open(report_path, "w") as report:
