@@ -60,5 +60,8 @@ set route_trunk_load_pf 0.08
 
 # ECO
 # Run compact-03 left the clock pins of banks 2_3 and 2_1 0.626 and 0.519 ns ahead of the
-# latest register on the extracted wires, so the step that pads bank clocks runs first.
-set eco_steps {electrical bank_clock setup hold electrical}
+# latest register on the extracted wires, so the step that pads bank clocks runs first. On
+# the repaired netlist the tree step's pads above bank 1_2 left 32 A_DOUT registers on the
+# same branch 0.573 ns behind the earliest register (run release-2.0), so pads above the
+# latest sinks are taken out before the bank clocks are padded.
+set eco_steps {electrical clock_skew bank_clock setup hold electrical}

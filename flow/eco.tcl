@@ -42,8 +42,9 @@ foreach step $eco_steps {
   set label step$index-$step
   run_session flow/eco_step.tcl ECO_ODB=$current ECO_SPEF=$spef ECO_STEP=$step ECO_OUT=$eco_dir/$label
   lassign [measure $eco_dir/$label.odb $label] new_spef new_figures
-  # Padding a bank clock costs hold at that bank's inputs, which the hold step after it repairs.
-  set target [dict get {electrical slew setup setup hold hold bank_clock hold} $step]
+  # Padding a bank clock costs hold at that bank's inputs, and taking out a clock pad costs hold
+  # on the paths launched below it, which the hold step after them repairs.
+  set target [dict get {electrical slew setup setup hold hold bank_clock hold clock_skew hold} $step]
   set rejected {}
   foreach class {setup hold slew capacitance fanout} {
     if {$class ne $target && [worse $figures $new_figures $class]} {

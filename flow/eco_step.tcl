@@ -234,6 +234,107 @@ proc pad_bank_clocks {skew_ns stage_ns} {
   puts [format "pad_bank_clocks: latest register %.3f ns, %d buffers" $latest $padded]
 }
 
+# LATE CLOCK BRANCHES
+# The tree step pads a branch to bring a bank clock up to the latest registers, and registers
+# on the same branch come out later still. Pads above the latest sink pins are taken out, each
+# only while every sink below it stays no earlier than the earliest sink, until the clk_sys
+# sinks lie within the target. A pad is taken out by joining its loads to its input net.
+proc clock_path_pads {pin} {
+  set pads {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      return $pads
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match clock_pad* [get_full_name $cell]]} {
+      lappend pads [get_full_name $cell]
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input && name != GATE && name != SCE"]
+    if {[llength $input] != 1} {
+      return $pads
+    }
+    set pin $input
+  }
+}
+
+proc trim_clock_pads {skew_ns} {
+  global block
+  sta::worst_slack -max
+  set sinks [register_clock_pins clk_sys]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name {A_CLK A_BIST_CLK} {
+        lappend sinks [get_pins [$inst getName]/$name]
+      }
+    }
+  }
+  set arrival [dict create]
+  set path [dict create]
+  set below [dict create]
+  foreach pin $sinks {
+    set name [get_full_name $pin]
+    set time [clock_arrival $pin slow]
+    if {$time eq ""} continue
+    dict set arrival $name $time
+    dict set path $name [clock_path_pads $pin]
+    foreach pad [dict get $path $name] {
+      dict lappend below $pad $name
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
+  set removed [dict create]
+  while {1} {
+    set latest ""
+    dict for {name time} $arrival {
+      if {$latest eq "" || $time > [dict get $arrival $latest]} {
+        set latest $name
+      }
+    }
+    if {[dict get $arrival $latest] - $earliest <= $skew_ns} break
+    set chosen ""
+    foreach pad [dict get $path $latest] {
+      if {[dict exists $removed $pad]} continue
+      set delay [expr {[clock_arrival [get_pins $pad/X] slow] - [clock_arrival [get_pins $pad/A] slow]}]
+      set lowest [tcl::mathfunc::min {*}[lmap name [dict get $below $pad] {dict get $arrival $name}]]
+      if {$lowest - $delay >= $earliest} {
+        set chosen $pad
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "trim_clock_pads: %s at %.3f ns has no pad left to take out" $latest [dict get $arrival $latest]]
+      break
+    }
+    dict set removed $chosen $delay
+    foreach name [dict get $below $chosen] {
+      dict set arrival $name [expr {[dict get $arrival $name] - $delay}]
+    }
+    puts [format "trim_clock_pads: %s out, %.3f ns earlier for %d sinks" $chosen $delay [llength [dict get $below $chosen]]]
+  }
+
+  dict for {name delay} $removed {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set wire [$input getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts [format "trim_clock_pads: earliest sink %.3f ns, %d pads taken out" $earliest [dict size $removed]]
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
@@ -265,6 +366,9 @@ switch -- $step {
   }
   bank_clock {
     pad_bank_clocks $eco_skew_target $eco_clock_pad_stage
+  }
+  clock_skew {
+    trim_clock_pads $eco_skew_target
   }
   default {
     error "unknown eco step $step"
