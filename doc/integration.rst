@@ -8,9 +8,8 @@ assume at each port and how to read the hand-off views. Port functions are in th
 specification (section Ports), and the behaviour at the ports and registers is in the
 Saffron-DBG interface specification.
 
-Every figure below that is taken from a layout comes from the final database of release 1.2
-(run release-1.2b, commit 4d9b2d0), which sign-off passed. Run trunk-09 built the same database
-(every stage's checksum agrees).
+Every figure below that is taken from a layout comes from the final database of release 2.0's
+first die (run release-2.0, commit d1388ef), which sign-off passed.
 
 Ports
 -----
@@ -18,7 +17,7 @@ Ports
 Budgets are the port delays of the block's constraints. A budget counts either from the mean
 clock arrival at the block's registers, as sign-off defines it, or from the clock pin. Inputs
 are driven by sg13g2_buf_2 and outputs load 20 fF in every mode. The slacks are sign-off's
-worst path per endpoint in release 1.2, setup at the slow corner and hold at the fast corner,
+worst path per endpoint in release 2.0, setup at the slow corner and hold at the fast corner,
 each the worst of func, shift and mbist.
 
 .. list-table::
@@ -47,7 +46,7 @@ each the worst of func, shift and mbist.
      - in
      - asynchronous, bound of 8.333 ns to its synchroniser
      - the port
-     - 7.700 ns
+     - 7.741 ns
      - not checked
    * - ``bus_haddr``, ``bus_htrans``, ``bus_hwrite``, ``bus_hsize``, ``bus_hburst``,
        ``bus_hprot``, ``bus_hmastlock``, ``bus_hwdata``, ``bus_hrdata``, ``bus_hready``,
@@ -55,20 +54,20 @@ each the worst of func, shift and mbist.
      - in
      - 4.2 ns, 0 ns
      - ``clk_sys`` mean
-     - 0.219 ns
-     - 0.051 ns
+     - 0.320 ns
+     - 0.059 ns
    * - ``mbox_hrdata[31:0]``
      - out
      - 3.7 ns, 0 ns
      - ``clk_sys`` mean
-     - 2.281 ns
-     - 0.136 ns
+     - 1.590 ns
+     - 0.139 ns
    * - ``halt``
      - out
      - 3.3 ns, 0 ns
      - ``clk_sys`` mean
-     - 3.515 ns
-     - 0.322 ns
+     - 3.346 ns
+     - 0.409 ns
    * - **east edge**
      -
      -
@@ -79,8 +78,8 @@ each the worst of func, shift and mbist.
      - out
      - 3.3 ns, 0 ns
      - ``clk_sys`` mean
-     - 3.182 ns
-     - 0.363 ns
+     - 3.201 ns
+     - 0.401 ns
    * - **north edge**
      -
      -
@@ -97,20 +96,20 @@ each the worst of func, shift and mbist.
      - in
      - asynchronous, bound of 25 ns to its synchroniser
      - the port
-     - 21.282 ns
+     - 21.263 ns
      - not checked
    * - ``jtag_tms``, ``jtag_tdi``
      - in
      - 22.5 ns, 0 ns after the falling edge
      - ``jtag_tck`` pin
-     - 1.200 ns
-     - 23.944 ns
+     - 1.189 ns
+     - 24.597 ns
    * - ``jtag_tdo``, ``jtag_tdo_oe``
      - out
      - 22.5 ns, 0 ns, launched on the falling edge
      - ``jtag_tck`` pin
-     - 0.170 ns
-     - 25.201 ns
+     - 0.143 ns
+     - 25.211 ns
    * - **west edge**
      -
      -
@@ -123,36 +122,44 @@ each the worst of func, shift and mbist.
      -
      -
      -
-   * - ``scan_en``, ``scan_in[7:0]``
+   * - ``scan_en``
+     - in
+     - 22.5 ns, 0 ns in shift
+     - ``clk_sys`` mean
+     - 17.326 ns
+     - 0.395 ns
+   * - ``scan_in[7:0]``
      - in
      - 22.5 ns, 0 ns, ``scan_in[7]`` after the falling edge of TCK
      - ``clk_sys`` mean, chain 7 ``jtag_tck`` mean
-     - 23.237 ns
-     - 0.030 ns
+     - 23.360 ns
+     - 0.065 ns
    * - ``scan_out[7:0]``
      - out
      - 22.5 ns, 0 ns
      - as ``scan_in``
-     - 24.039 ns
-     - 0.221 ns
+     - 24.157 ns
+     - 0.276 ns
 
 The TMS and TDI figures come from the final stage's report of the paths that start at these
 pins (``build/backend/final_jtag_inputs.txt``), one session for each mode and corner on the
 extracted database, because sign-off lists only the worst path at each endpoint and no TAP
 flop's worst hold path starts at these pins. The JTAG ports are half-cycle paths both ways,
 with 1.0 ns inside the block (Saffron-DBG specification, section Budgets). ``jtag_tdo`` and
-``jtag_tdo_oe`` leave at least 0.17 ns of it at the slow corner. ``bus_hburst``,
+``jtag_tdo_oe`` leave at least 0.14 ns of it at the slow corner. ``bus_hburst``,
 ``bus_hmastlock``, ``bus_hresp``, ``bus_htrans[0]`` and ``bus_hprot[3:2]`` are observed but
 read by nothing, and they are ports so that the port list is the whole master port.
+``scan_en`` is timed in shift alone, at the SCE pin of every scan flop and of every clock gate
+that it opens. In func and mbist it is held at 0.
 
-The mean arrival that the budgets count from lies 2.742, 1.696 and 1.107 ns after the
-``clk_sys`` pin at the slow, typical and fast corners, and 1.535, 0.993 and 0.681 ns after the
+The mean arrival that the budgets count from lies 3.387, 2.093 and 1.371 ns after the
+``clk_sys`` pin at the slow, typical and fast corners, and 1.379, 0.900 and 0.621 ns after the
 ``jtag_tck`` pin, with sg13g2_buf_2 driving the pin. Each input loads its net with one cell,
 except that ``jtag_tck`` also feeds the inverter of the TDO branch, ``test_mode`` also
 carries an antenna diode and the unread bus inputs feed nothing. The slow timing model gives
-the largest input pin capacitance to ``test_mode`` (170.5 fF), a static input whose buffer
-sits near the middle of the die, then to ``clk_sys`` and ``rst_sys_n`` (55.3 fF each) and
-``jtag_trst_n`` (28.3 fF), and the load of every port.
+the largest input pin capacitance to ``test_mode`` (185.3 fF), a static input whose buffer
+sits near the middle of the die, then to ``clk_sys`` (90.8 fF), ``rst_sys_n`` (49.1 fF),
+``bus_haddr[22]`` (42.3 fF) and ``jtag_trst_n`` (34.8 fF), and the load of every port.
 
 Clocks
 ------
@@ -169,17 +176,17 @@ Clocks
   pin so that the block's insertion delay below lines up with the registers that it talks to.
   The figures are the own clock tree report's on sign-off's parasitics, with sg13g2_buf_2
   driving the pin, in ns from the pin (earliest, mean, latest). The bank clock pins are among
-  the ``clk_sys`` pins and arrive first, 0.12 to 0.46 ns ahead of the latest register.
+  the ``clk_sys`` pins and arrive 0.14 to 0.47 ns ahead of the latest register at slow.
 
   =======  ======================  ======================  ======================
   clock    slow                    typical                 fast
   =======  ======================  ======================  ======================
-  clk_sys  2.532, 2.742, 2.987     1.571, 1.696, 1.871     1.028, 1.107, 1.243
-  tck      1.427, 1.546, 1.705     0.916, 1.000, 1.107     0.625, 0.686, 0.767
+  clk_sys  3.242, 3.387, 3.708     2.007, 2.094, 2.337     1.294, 1.372, 1.561
+  tck      1.231, 1.389, 1.506     0.783, 0.907, 0.978     0.529, 0.625, 0.675
   =======  ======================  ======================  ======================
 
   The two TDO flops are clocked from the falling edge of ``jtag_tck`` through the inverter at
-  the pin, 0.132 ns after it at slow and 0.053 ns at fast, and are not in the tck figures.
+  the pin, 0.133 ns after it at slow and 0.054 ns at fast, and are not in the tck figures.
 
 Resets
 ------
@@ -213,29 +220,29 @@ Bus and debug port
 * The mailbox window is 16 bytes at ``WINDOW_BASE`` (default 0xE004_0000). The system's bus
   decoder must route window accesses to a slave that answers with zero wait states and OKAY,
   and select ``mbox_hrdata`` as its read data. The block drives no ``HREADYOUT``.
-* ``IDCODE`` is a parameter with a default of 0x2000_0001 in release 1.3 (0x1000_0001 in
-  release 1.2), which carries no manufacturer code. Chip integration sets the real value. Its
-  version field, bits 31:28, comes from the tie pairs of the layout, not from the parameter.
+* ``IDCODE`` is a parameter with a default of 0x2000_0001, which carries no manufacturer
+  code. Chip integration sets the real value. Its version field, bits 31:28, comes from the tie
+  pairs of the layout (version 2), not from the parameter.
 * The JTAG pins lie on the north edge at the block's central channel.
 
 Test
 ----
 
-Every flop is a scan flop. Shift runs at 20 MHz with ``test_mode`` and ``scan_en`` high, and
-``scan_en`` opens every clock gate except the bank gates. ``scan_out`` carries chain data only
-in shift. The chains of release 1.2, as the scan shift script traces them in the final
-netlist:
+Every flop is a scan flop. Shift runs at 20 MHz with ``test_mode`` high. ``scan_en`` is high
+in shift and low in capture, and it is timed in shift (its row in the ports table). It opens
+every clock gate except the bank gates. ``scan_out`` carries chain data only in shift. The
+chains of release 2.0, as the scan shift script traces them in the final netlist:
 
 =======  ====================================  ============  =====  ============
 chain    ports                                 clock         flops  shift cycles
 =======  ====================================  ============  =====  ============
-0 to 3   ``scan_in[k]`` to ``scan_out[k]``     ``clk_sys``   603    603
-4 to 6   ``scan_in[k]`` to ``scan_out[k]``     ``clk_sys``   604    604
-7        ``scan_in[7]`` to ``scan_out[7]``     ``jtag_tck``  247    246
+0        ``scan_in[0]`` to ``scan_out[0]``     ``clk_sys``   598    598
+1 to 6   ``scan_in[k]`` to ``scan_out[k]``     ``clk_sys``   599    599
+7        ``scan_in[7]`` to ``scan_out[7]``     ``jtag_tck``  248    247
 =======  ====================================  ============  =====  ============
 
 Chain 7 begins with the two falling-edge flops of ``jtag_tdo`` and ``jtag_tdo_oe``, so a bit
-applied at a rising edge of TCK reaches ``scan_out[7]`` after 246 cycles.
+applied at a rising edge of TCK reaches ``scan_out[7]`` after 247 cycles.
 
 With ``test_mode`` high every bank is disabled and its clock gate closed, so scan shift and
 capture neither clock nor write the banks, and their contents are kept. ``test_mode`` must be
@@ -284,24 +291,26 @@ Each bar is a pin of its own in the abstract and in the supply netlist, and the 
 five of each rail. TopMetal2 is left empty for the chip.
 
 The block holds its static drop to 1.6% of 1.2 V (19.2 mV) at the peak workload's own power,
-which is 2% at 1.25 times the peak draw. In release 1.2 sign-off measured 0.30% (3.54 mV) at
-46.5 mW, on the MBIST run of the testbench (all twelve banks, mbist mode, typical corner), with
-ideal supplies at the ten feed points. The own power script puts the MBIST run at 71.5 mW with
-the SRAM estimate, and scaled linearly to 1.25 times that the drop is 0.57% (6.81 mV). The
-chip's own drop adds to it. The 0.79 nF of decap in the free rows (Saffron-DBG specification,
+which is 2% at 1.25 times the peak draw. In release 2.0 sign-off measured 0.32% (3.80 mV) at
+50.6 mW, on the MBIST run of the testbench (all twelve banks, mbist mode, typical corner), with
+ideal supplies at the ten feed points. The own power script puts the MBIST run at 68.5 mW with
+the SRAM estimate, and scaled linearly to 1.25 times that the drop is 0.54% (6.44 mV). The
+chip's own drop adds to it. The 0.80 nF of decap in the free rows (Saffron-DBG specification,
 section Floorplan) is not counted in these static figures.
 
 Spare cells and metal-only fixes
 --------------------------------
 
-The block carries groups of spare cells for fixes that change only the metal layers. The
-flow places them after global placement, over the whole core including the row channels and
-the central channel, so that every logic cell of the final database lies within 150 um of a
-group's centre, and the spare logic cells make up at least 2% of the logic cells (fill,
-decap, antennas and SRAMs aside). ``scripts/spare_report.py`` checks both on the final
-database in ``make signoff``. The spare map ``saffron_dbg_spares.tsv`` among the hand-off
-views gives the name, cell and lower-left corner of every spare and revision cell, and the
-layout picture marks each group with a white box and each revision pair with a green one.
+The block carries groups of spare cells for fixes that change only the metal layers. The flow
+places them after global placement, over the whole core including the row channels and the
+central channel, so that every logic cell of the final database lies within 150 um of a group's
+centre, and the spare logic cells make up at least 2% of the logic cells (fill, decap, antennas
+and SRAMs aside). ``scripts/spare_report.py`` checks both on the final database in
+``make signoff``. Release 2.0 has 67 groups with 938 spare logic cells (3.14% of the logic
+cells), and no logic cell lies farther than 124.4 um from a group's centre. The spare map
+``saffron_dbg_spares.tsv`` among the hand-off views gives the name, cell and lower-left corner
+of every spare and revision cell, and the layout picture marks each group with a white box and
+each revision pair with a green one.
 
 Each group ``spare_<nn>`` is placed in two adjacent rows, about 29 x 7.6 um, and contains:
 
@@ -332,28 +341,28 @@ implants and wells) and TopMetal1 stay as they are. For each spare that the fix 
 * a flop also gets its CLK from a leaf of its clock's tree and RESET_B from its domain's reset,
   and the fix is then timed like any other change of the clock tree's loads.
 
-Release 1.3 is the first fix made this way (Saffron-DBG release 1.3 metal change). Its script
-edits the netlist of the final database, then routes only the nets that it changed. Every
-other net is held as fixed special shapes while the router runs, because OpenROAD's detailed
-router otherwise moves neighbours and clock trunks. A net whose Metal2 covers a pin that the
-fix connects anew is released and rerouted with the fix, as is any net left in a violation
-after a routing round. The router takes each net whole, so a rerouted net loses its old wire on
-every layer, and the fix's mask list is every layer that the old and the new wires of those
-nets use (Metal1 to Metal5 and Via1 to Via4 in release 1.3). Release 1.3 uses seven spare
-logic cells and no spare flop, so the procedure for a spare flop above has not yet been run.
-Unused spares stay as they are.
+Release 1.3 is the first fix made this way (Saffron-DBG release 1.3 metal change). It was made
+on release 1.2's database. Its script edits the netlist of the final database, then routes only
+the nets that it changed. Every other net is held as fixed special shapes while the router
+runs, because OpenROAD's detailed router otherwise moves neighbours and clock trunks. A net
+whose Metal2 covers a pin that the fix connects anew is released and rerouted with the fix, as
+is any net left in a violation after a routing round. The router takes each net whole, so a
+rerouted net loses its old wire on every layer, and the fix's mask list is every layer that the
+old and the new wires of those nets use (Metal1 to Metal5 and Via1 to Via4 in release 1.3).
+Release 1.3 uses seven spare logic cells and no spare flop, so the procedure for a spare flop
+above has not yet been run. Unused spares stay as they are.
 
 The version field of ``IDCODE`` (bits 31 to 28) comes from four tie pairs in the TAP,
 ``u_tap.u_revision_<n>.u_tie_high`` (sg13g2_tiehi) and ``u_tap.u_revision_<n>.u_tie_low``
 (sg13g2_tielo) for version bit n. One cell of each pair drives the bit and the other is open.
 The two cells of a pair abut in one row of the central channel near the TAP, are dont_touch,
-and no tie repair or buffering splits them. From release 1.3 the same four nets give
-ID[19:16] as well, through four spare muxes, so a later revision changes the tie pairs alone
-and IDCODE and ID follow together. A version bit is changed by the same kind of fix: the bit's
-net is moved from the cell that drives it to the other cell of the pair. In principle that is
-a few microns of Metal1 and Metal2 at the pair, but with the flow's router the bit's whole net
-is rerouted, to the IDCODE register and the ID mux. The spare map marks which cell of
-each pair drives its bit.
+and no tie repair or buffering splits them. The same four nets give ID[19:16] as well, through
+the ID read mux of the RTL (through four spare muxes in release 1.3), so a later revision
+changes the tie pairs alone and IDCODE and ID follow together. A version bit is changed by the
+same kind of fix: the bit's net is moved from the cell that drives it to the other cell of the
+pair. In principle that is a few microns of Metal1 and Metal2 at the pair, but with the flow's
+router the bit's whole net is rerouted, to the IDCODE register and the ID mux. The spare map
+marks which cell of each pair drives its bit.
 
 Hand-off views
 --------------
@@ -364,7 +373,7 @@ Hand-off views
 the same database, so it runs after the sign-off command. ``make signoff`` builds the views
 ahead of that command. With ``BACKEND_DIR=folder`` both targets take a copy of a final database
 as it stands and rebuild no stage. The figures in these notes come from views that
-``make handoff`` built from the final database of release 1.2.
+``make signoff`` built from the final database of release 2.0's first die.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +417,7 @@ against ``clk_sys`` or ``jtag_tck``, outputs a clock-to-output table over the lo
 pin (to which the model's pin capacitance is added), and the clock pins their shortest and
 longest insertion delay. The model keeps only the latest arrival at an output, while the
 earliest arrival at ``mbox_hrdata``, fed through a read mux by several registers, comes up to
-about 1.55 ns sooner at the slow corner. The ``_min`` companion therefore takes each clock-to-output
+about 1.63 ns sooner at the slow corner. The ``_min`` companion therefore takes each clock-to-output
 table less that spread, and the chip reads both for a corner::
 
     read_liberty -corner slow -max saffron_dbg_slow.lib
@@ -426,10 +435,11 @@ Constraints. Each SDC is written by ``write_sdc`` from a session that reads the 
 constraint files as signed off, not a concatenation of them, with only its corner and that
 corner's SPEF loaded. It resolves every expression of the sources. The budgets count from the
 register nearest the corner's mean clock arrival, as at sign-off, which differs by corner.
-In release 1.2 these are ``u_mailbox.window_entry[11]$_DFF_PN0_/CLK``,
-``u_trigger.g_count[1].count[27]$_DFF_PN0_/CLK`` and ``u_capture.address_q[19]$_DFF_PN0_/CLK``
-for ``clk_sys`` at slow, typ and fast, and ``u_mailbox.u_host_to_core.storage[1]$_DFF_P_/CLK``
-at slow and fast and ``push_word[2]$_DFF_PN0_/CLK`` at typ for ``jtag_tck``. The
+In release 2.0 these are ``u_mailbox.u_core_to_host.storage[89]$_DFF_P_/CLK``,
+``cfg_vector_base[18]$_DFF_PN0_/CLK`` and ``g_addr_cmp[5].u_comparator.cfg_mask[2]$_DFF_PN1_/CLK``
+for ``clk_sys`` at slow, typ and fast, and ``u_mailbox.u_host_to_core.storage[107]$_DFF_P_/CLK``,
+``u_mailbox.u_core_to_host.rd_gray_q[0]$_DFF_PN0_/CLK`` and
+``u_mailbox.u_host_to_core.storage[114]$_DFF_P_/CLK`` for ``jtag_tck``. The
 register nearest the mean differs by corner, so one file for every corner would shift the
 budgets of some corners. The
 names are those of the final netlist, so a chip that times the block flat reads the file in
@@ -462,19 +472,19 @@ fails on a file that is missing or a line that it cannot read.
   flat timing. Each model figure must lie within 5 ps of the session's, with an output table
   read at its pin capacitance plus the block's 20 fF load.
 
-Results on release 1.2:
+Results on release 2.0:
 
 =======  =====================  ==================  ====================  ====================
 corner   port paths against     442 setup and       latest clock-to-      earliest clock-to-
          sign-off               hold figures        output, 90 tables     output, 90 tables
 =======  =====================  ==================  ====================  ====================
-slow     560, within 0.0 ps     within 0.0 ps       within 2.5 ps         within 2.6 ps
-typ      559, within 0.0 ps     within 0.0 ps       within 2.3 ps         within 2.3 ps
-fast     559, within 0.0 ps     within 0.0 ps       within 2.5 ps         within 2.5 ps
+slow     756, within 0.0 ps     within 0.0 ps       within 2.2 ps         within 2.2 ps
+typ      761, within 0.0 ps     within 0.0 ps       within 1.8 ps         within 1.8 ps
+fast     762, within 0.0 ps     within 0.0 ps       within 1.8 ps         within 1.8 ps
 =======  =====================  ==================  ====================  ====================
 
 The budget registers of all nine SDC files are sign-off's own (0.0 ps). The output tables read
-a lumped load where the session reduces the RC network, which accounts for their 2.6 ps. The
+a lumped load where the session reduces the RC network, which accounts for their 2.2 ps. The
 clock insertion arcs of the models are not compared.
 
 We ran the check on three bad copies of the views. With the fall setup of ``bus_haddr[3]`` in
@@ -555,7 +565,8 @@ The same procedure for metal-only fixes applies, with the compact level's own sp
 What is open
 ------------
 
-Release 1.1 passed sign-off (SIGNOFF PASS in every mode) and the project's own checks. One
+Release 2.0's first die passed sign-off (SIGNOFF PASS in every mode) and the project's own
+checks. One
 target of the block stays open, and the chip should know of it:
 
 * MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance

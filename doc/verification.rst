@@ -93,24 +93,24 @@ The sign-off configuration must name this file as the macro's model. Without it,
 bank that does not report, every run fails at its start with "SRAM enables cannot be checked".
 
 Each run prints ``FIGURE sram_checked_cycles`` and ``FIGURE sram_enabled_cycles``, the cycles
-checked and those with a bank enabled outside MBIST. The figures were the same on the RTL, on
-the synthesized netlist and on a routed netlist, from sign-off's three random starts and from
-all ones, and no cycle failed.
+checked and those with a bank enabled outside MBIST. In run release-2.0 the figures were the
+same on the RTL, on the synthesized netlist and on the routed netlist of the first die, and no
+cycle failed.
 
 =========================  ==============  ==============  ===========
 run                        cycles checked  banks enabled   under MBIST
 =========================  ==============  ==============  ===========
-``test=workload``          10,336          1,709           0
-``test=watch``             5,454           0               0
+``test=workload``          9,022           1,709           0
+``test=watch``             5,142           0               0
 ``test=idle``              3,230           0               0
-``test=mbist``             12,415          13              11,266
-``test=jtag``              48,760          31              0
-``test=window``            12,328          0               0
-``test=trace``             31,188          2,905           0
-``test=halt``              40,704          0               0
-``test=resets``            44,385          34              0
-``test=random +seed=1``    3,763           21              0
-``test=random +seed=2``    3,763           317             0
+``test=mbist``             24,032          13              22,532
+``test=jtag``              78,088          52              0
+``test=window``            12,437          0               0
+``test=trace``             32,414          3,243           0
+``test=halt``              56,441          0               0
+``test=resets``            47,574          33              0
+``test=random +seed=1``    3,421           21              0
+``test=random +seed=2``    3,421           317             0
 =========================  ==============  ==============  ===========
 
 To see the check fail, we gave a scratch copy of the RTL a second segment enable: bank 4
@@ -125,10 +125,6 @@ A second copy with ``A_MEN`` of bank 5 tied high failed ``test=idle`` at the fir
 checked (cycle 353, "SRAM enabled in idle: banks 020 enabled"). Neither change is in the RTL.
 Since route-04, sign-off's bench, coverage and mutant runs and the power script's runs all
 simulate the banks with this model.
-
-The two cases added to ``test=halt`` after release 1.2 (see Mutants) lengthen that run to
-58,146 checked cycles on the RTL, none with a bank enabled. The longer run has not been
-simulated on the netlists yet, so the table keeps the figure of release 1.2.
 
 Mutants
 -------
@@ -170,6 +166,14 @@ level caught 27 of 30 and 19 of 20 (mutants 6, 25 and 28 and, in control logic, 
 and the ECO level 28 of 30 and 19 of 20 (6 and 28, and 104). Run rev2-01 gave the ECO level the
 same result.
 
+Release 2.0 changes the RTL again, and the draw with it. In the CI run of commit a0add82 and
+in the first sign-off of run release-2.0, mutants 6, 26, 27 and 30 survived over all modules
+and 104 in control logic, with 108 surviving in CI as well. Mutant 26 changes an outcome that
+the specification fixes, so ``test=jtag`` gained the checks described below the table, and in
+the second sign-off of run release-2.0 it is caught: 27 of 30 and 19 of 20, with mutants 6, 27
+and 30 and, in control logic, 104 surviving. Mutants 27, 30 and 108 are the changes listed
+below as 25, 28 and 103.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 9 25 60
@@ -189,6 +193,13 @@ same result.
        opens the gate. Release 1.2's bench had no case that cleared the masks in the cycle after
        an event, which was a gap in the bench and not a change that the specification leaves
        free.
+   * - 26 (2.0)
+     - all
+     - The CPU's waiting flag in ``dbg_config`` drops once the waiting packet fits, not once it
+       starts (``~start_cpu`` stuck at 0).
+     - Caught by ``test=jtag`` since release 2.0's checks were added. A host MESSAGE that the
+       decoder starts after the CPU's packet fits again but before it starts is delivered,
+       where the specification refuses it.
    * - 6 (5 in 1.1)
      - all
      - The clock into the gate of bank 5 (segment 1, column 1) is inverted, so the bank is
@@ -254,6 +265,20 @@ and ``halt`` checks fail after it::
 
 The same run passes on the RTL, and the other ten runs pass on both.
 
+The checks for mutant 26 are part of ``test=jtag``. In one, the CPU's ``REG_READ`` waits
+behind its own ``BUF_READ`` for inbox room, the CPU reads the inbox so that the ``REG_READ``
+fits again before the ``BUF_READ`` ends, and a host MESSAGE completes meanwhile, so that the
+decoder's alternation starts the message between the two CPU packets. A bisection over the
+CPU's start against the message's Update-DR finds a try with that order, and the message must
+be refused. A copy of the RTL with the mutation delivers it and fails::
+
+  ERROR 653691.8 ns cycle 78437: offset 7: host message delivered after the CPU's BUF_READ although the REG_READ behind it had waited for inbox room and had not started
+
+The other check catches the flag held after its packet starts: a host message started
+between a started CPU ``BUF_READ`` and a second CPU packet must be delivered. The host's own
+flag has no such check, because a waiting host packet starts in the first cycle in which its
+response fits, which leaves a CPU message no room anyway.
+
 One more mutant, comparator 10's range compare inverted, survived one sign-off run and was
 caught in another, so the bench had caught it only by chance. ``test=halt`` now sets
 ``RANGE`` on every comparator and checks each probe around both bounds. The check fails on a
@@ -312,3 +337,32 @@ change of ``mbox_hrdata``, ``halt``, ``dma_freeze``, ``timer_freeze``, ``jtag_td
 Gate-level simulation of the mutants and a bench with faults injected into the banks were not
 run. The MBIST fault-injection test in ``tests/mbist/`` connects ``dbg_mbist`` to behavioural
 memories without ``dbg_trace_buffer``, so mutants 5 and 103 are outside its reach.
+
+Limits of release 2.0's checks
+------------------------------
+
+The checks added for release 2.0's five repairs each failed on the RTL before the repair and
+pass after it. They cover less than the rules they stand for:
+
+* ``MBOX_STATUS`` behind a window write is checked after header writes and an
+  ``MBOX_CLEAR``, not after data writes, and bit 8 is not checked there.
+* The push whose scan captured bit 34 = 0 relies on a fixed order of which scans capture 0,
+  which the check verifies as its setup, so a change of that order fails the run rather than
+  passing it.
+* A ``rst_sys_n`` that reaches the TCK side through its synchroniser only after Update-DR
+  lets that push be taken, and its word is lost with the FIFO. The interface specification
+  states this bound, and no test covers it.
+* The wait bound is checked with 1-word messages, a ``BUF_READ`` of count 3 and one ratio of
+  TCK to clk_sys. In the CPU direction the CPU reads one inbox word for each message that the
+  host tries, so the competition is forced rather than free-running.
+* The checks for mutant 26 take the ``BUF_READ``'s execution time from a first pass on the
+  same RTL and expect buffer locations 0 to 2 to be non-zero. The host's own waiting flag has
+  no check.
+* ``trace_flush_sync`` covers one stop position (the sync falls due with the last traced
+  group) and one way of ending (``POST_COUNT`` 3). The position one group earlier is checked
+  only by the model's unit test, and an end by clearing ``TRACE_EN`` or with ``POST_COUNT`` 0
+  is not checked.
+* ``START_DROPPED`` is the only gated register that the bench checks after its gate closes.
+  The other registers on gated clocks that set a status bit or drive another unit were read
+  for the same fault, and none was found apart from the packer's staging in the cycle after
+  FLUSH.
