@@ -5,25 +5,25 @@ saffron_dbg,bench_encoder_txn_per_cycle,1
 saffron_dbg,bench_idle_end_ns,29240.5
 saffron_dbg,bench_idle_start_ns,3808.2
 saffron_dbg,bench_mbist_cycles,11268
-saffron_dbg,bench_sram_checked_cycles,12415
+saffron_dbg,bench_sram_checked_cycles,24032
 saffron_dbg,bench_sram_enabled_cycles,13
-saffron_dbg,bench_watch_end_ns,38131.8
-saffron_dbg,bench_watch_start_ns,12182.8
-saffron_dbg,bench_workload_end_ns,23824
-saffron_dbg,bench_workload_start_ns,13141.1
-saffron_dbg,cell_area_um2,559949
+saffron_dbg,bench_watch_end_ns,35531.9
+saffron_dbg,bench_watch_start_ns,9583
+saffron_dbg,bench_workload_end_ns,20924.2
+saffron_dbg,bench_workload_start_ns,10241.3
+saffron_dbg,cell_area_um2,558919
 saffron_dbg,core_area_um2,2.34281e+06
 saffron_dbg,die_area_um2,2.41096e+06
-saffron_dbg,excepted_endpoints,10832
-saffron_dbg,exceptions,20
-saffron_dbg,hold_slack_ns,0.030456
+saffron_dbg,excepted_endpoints,11340
+saffron_dbg,exceptions,19
+saffron_dbg,hold_slack_ns,0.056469
 saffron_dbg,max_delays_ns,83.333
 saffron_dbg,period_ns,8.333
-saffron_dbg,power_mw,46.5319
-saffron_dbg,setup_slack_ns,0.169774
-saffron_dbg,synth_cells,20272
-saffron_dbg,timed_endpoints,42565
-saffron_dbg,wire_length_um,2.48438e+06
+saffron_dbg,power_mw,50.5581
+saffron_dbg,setup_slack_ns,0.142782
+saffron_dbg,synth_cells,20365
+saffron_dbg,timed_endpoints,47035
+saffron_dbg,wire_length_um,2.48082e+06
 saffron_dbg_compact,bench_buffer_words_per_cycle,1
 saffron_dbg_compact,bench_cycles,1282
 saffron_dbg_compact,bench_encoder_txn_per_cycle,1
