@@ -30,25 +30,25 @@ saffron_dbg_compact,bench_encoder_txn_per_cycle,1
 saffron_dbg_compact,bench_idle_end_ns,29240.5
 saffron_dbg_compact,bench_idle_start_ns,3808.2
 saffron_dbg_compact,bench_mbist_cycles,11268
-saffron_dbg_compact,bench_sram_checked_cycles,12415
+saffron_dbg_compact,bench_sram_checked_cycles,24032
 saffron_dbg_compact,bench_sram_enabled_cycles,13
-saffron_dbg_compact,bench_watch_end_ns,38131.8
-saffron_dbg_compact,bench_watch_start_ns,12182.8
-saffron_dbg_compact,bench_workload_end_ns,23824
-saffron_dbg_compact,bench_workload_start_ns,13141.1
-saffron_dbg_compact,cell_area_um2,555970
+saffron_dbg_compact,bench_watch_end_ns,35531.9
+saffron_dbg_compact,bench_watch_start_ns,9583
+saffron_dbg_compact,bench_workload_end_ns,20924.2
+saffron_dbg_compact,bench_workload_start_ns,10241.3
+saffron_dbg_compact,cell_area_um2,554455
 saffron_dbg_compact,core_area_um2,1.98355e+06
 saffron_dbg_compact,die_area_um2,2.04637e+06
-saffron_dbg_compact,excepted_endpoints,10802
-saffron_dbg_compact,exceptions,20
-saffron_dbg_compact,hold_slack_ns,0.032143
+saffron_dbg_compact,excepted_endpoints,11328
+saffron_dbg_compact,exceptions,19
+saffron_dbg_compact,hold_slack_ns,0.031376
 saffron_dbg_compact,max_delays_ns,83.333
 saffron_dbg_compact,period_ns,8.333
-saffron_dbg_compact,power_mw,45.6957
-saffron_dbg_compact,setup_slack_ns,0.064402
-saffron_dbg_compact,synth_cells,20342
-saffron_dbg_compact,timed_endpoints,42292
-saffron_dbg_compact,wire_length_um,2.376e+06
+saffron_dbg_compact,power_mw,50.3569
+saffron_dbg_compact,setup_slack_ns,0.066163
+saffron_dbg_compact,synth_cells,20365
+saffron_dbg_compact,timed_endpoints,46795
+saffron_dbg_compact,wire_length_um,2.38819e+06
 saffron_dbg_eco,bench_buffer_words_per_cycle,1
 saffron_dbg_eco,bench_cycles,1282
 saffron_dbg_eco,bench_encoder_txn_per_cycle,1
