@@ -507,16 +507,15 @@ had one SDC for all three corners.
 Compact die
 -----------
 
-Release 2.0 is a second die of the same function, the level ``saffron_dbg_compact``, for a
-smaller slot (Saffron-DBG specification, section Compact floorplan). Its netlist is release
-1.3's, so the ports, their functions and budgets, the clocks, resets, modes, test access and
-the IDCODE are those of release 1.3: ``IDCODE`` defaults to 0x2000_0001 with version 2 in the
-tie pairs, and chip integration tells the two dies apart by the ``IDCODE`` parameter alone.
-Everything above holds for it, except the figures that come from a layout, which this section
-gives from the compact level's final database (run compact-04, in the working tree, not yet a release run). Its hand-off
-views are in ``build/compact/views`` and carry the same names as release 1.3's.
+The compact die is the level ``saffron_dbg_compact``, the same netlist laid out for a smaller
+slot (Saffron-DBG specification, section Compact floorplan). The ports, their functions and
+budgets, the clocks, resets, modes, test access and the ``IDCODE`` are those above, and chip
+integration tells the two dies apart by the ``IDCODE`` parameter alone. The figures that come
+from a layout are this section's, from the compact level's final database of run release-2.0
+(commit 096423e), which sign-off passed. Its hand-off views are in ``build/compact/views`` and
+carry the same names as the first die's.
 
-* Outline: 1,752.00 x 1,168.02 um (2,046,371 um2, 85% of release 1.2's die), with the core
+* Outline: 1,752.00 x 1,168.02 um (2,046,371 um2, 85% of the first die), with the core
   inset by 10.08 um east and west and 11.34 um north and south.
 * Pins, on the same edges as before: 147 on the south edge between 20.6 and 1,496.6 um from
   the west corner, with ``clk_sys`` at 846.2 um and ``rst_sys_n`` at 903.8 um, the six JTAG
@@ -541,23 +540,24 @@ views are in ``build/compact/views`` and carry the same names as release 1.3's.
   VSS_south_4     VSS   south  1,406.600 to 1,747.000  1,576.80
   ==============  ====  =====  ======================  ===========
 
-The figures that differ from release 1.2's die, from the compact level's sign-off and own
+The figures that differ from the first die's, from the compact level's sign-off and own
 reports:
 
 ==========================================  =====================================================
 figure                                      compact die
 ==========================================  =====================================================
-mean clock arrival after the ``clk_sys``    2.770, 1.717 and 1.124 ns at slow, typical and fast
-pin
-mean clock arrival after the ``jtag_tck``   1.341, 0.839 and 0.557 ns
-pin
-port registers about the mean               0.123 ns (sign-off's ``port_skew_ns``)
-worst port budget slack at slow             +0.064 ns at ``jtag_tdo``, every other port more
-static drop at the peak                     0.27% (3.21 mV) at sign-off's 45.7 mW, 0.52% scaled to
-                                            1.25 times the MBIST estimate of 70.6 mW
-decap in the free rows                      345.7 pF
-spare cells                                 756 logic cells in 54 groups, every logic cell within
-                                            127.3 um of a group; the spare map is among the views
+clock insertion delay after the             2.540, 2.818, 2.985 ns at slow; 1.565, 1.747,
+``clk_sys`` pin (earliest, mean, latest)    1.873 ns at typical; 1.017, 1.144, 1.261 ns at fast
+the same after the ``jtag_tck`` pin         1.209, 1.337, 1.390 ns; 0.756, 0.836, 0.874 ns;
+                                            0.503, 0.554, 0.582 ns
+port registers about the mean               0.167 ns (sign-off's ``port_skew_ns``)
+worst port budget slack at slow             +0.066 ns at ``bus_haddr[13]``, every other port more
+``scan_en`` in shift                        setup +18.518 ns at slow, hold +0.388 ns at fast
+static drop at the peak                     0.30% (3.61 mV) at sign-off's 50.4 mW, 0.51% scaled to
+                                            1.25 times the MBIST estimate of 68.4 mW
+decap in the free rows                      328.4 pF
+spare cells                                 784 logic cells in 56 groups, every logic cell within
+                                            123.8 um of a group; the spare map is among the views
 ==========================================  =====================================================
 
 The same procedure for metal-only fixes applies, with the compact level's own spare map.
@@ -565,9 +565,8 @@ The same procedure for metal-only fixes applies, with the compact level's own sp
 What is open
 ------------
 
-Release 2.0's first die passed sign-off (SIGNOFF PASS in every mode) and the project's own
-checks. One
-target of the block stays open, and the chip should know of it:
+Both dies of release 2.0 passed sign-off (SIGNOFF PASS in every mode) and the project's own
+checks. One target of the block stays open, and the chip should know of it:
 
 * MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance
   apart (see the MBIST coverage notes). A bank that passes MBIST may still hold such a

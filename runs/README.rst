@@ -350,6 +350,16 @@ macros) with its utilization, or the routed cell area.
      - 0
      - 0 (kit deck), 0 router violations, on both levels
      - 559,949 um2 of cells on both levels
+   * - `release-2.0 <release-2.0.rst>`_
+     - both dies of the repaired RTL on clean clones from empty build folders, to sign-off
+       (SIGNOFF PASS on each with ``--record``, every own check passing, ``--release``
+       passing); the compact die's ECO redone with the ``clock_skew`` step
+     - +0.143 / +0.066 (compact), func, slow, extracted
+     - 0
+     - +0.056 / +0.031 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations, on both dies
+     - 558,919 / 554,455 um2 of cells (sign-off)
    * - `tap-fence <tap-fence.rst>`_
      - global placement, failed
      - none
@@ -366,9 +376,8 @@ TopMetal1 straps and edge bars red outlines, pins black).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. The sign-off command
 writes it when it runs with ``--record`` (``make signoff SIGNOFF_RECORD=--record``), and its
-record check compares later runs with it. The rows of ``saffron_dbg_compact`` come from run
-compact-04's second sign-off. The rows of ``saffron_dbg`` and ``saffron_dbg_eco``
-come from run release-1.3, whose release 1.2 level recorded the same figures as run trunk-09,
-the record that release 1.2's release run (release-1.2b) was compared with. The records of runs trunk-05 and
+record check compares later runs with it. The rows of ``saffron_dbg`` and
+``saffron_dbg_compact`` come from run release-2.0. The rows of ``saffron_dbg_eco`` come from
+run release-1.3 and belong to release 1.3's metal change, which runs at commit 2f90d93. The records of runs trunk-05 and
 tree-01, which the first cut of 1.2 and release 1.1 were compared with, are in the history of
 the file.
