@@ -964,9 +964,8 @@ results.
 Compact floorplan
 -----------------
 
-Release 2.0 is a second die of the same function, the level ``saffron_dbg_compact``, in an
-outline of at most 2,050,000 um2 (85% of release 1.2's die). Its netlist is release 1.3's,
-so registers, IDCODE and bench are those of release 1.3. The level has its own settings file
+The compact die is a second die of the same netlist, the level ``saffron_dbg_compact``, in an
+outline of at most 2,050,000 um2 (85% of the first die). The level has its own settings file
 (``flow/compact.tcl``), which overrides the floorplan, pin, placement, global-route and thread
 settings of the flow, and every stage script reads it. Figures below come from the floorplan
 report and from run compact-03, which placed the die and routed the placement globally
@@ -1038,7 +1037,11 @@ report and from run compact-03, which placed the die and routed the placement gl
   register. The compact level's ECO therefore begins, after its electrical step, with a
   step that puts ``sg13g2_buf_2`` stages at any bank clock pin more than 0.45 ns ahead of the
   latest register at slow, one for each 0.09 ns, and lets the hold step after it repair the
-  banks' inputs (run compact-04: four buffers, skew 0.438 ns).
+  banks' inputs (run compact-04: four buffers, skew 0.438 ns). On the repaired netlist the
+  tree step's pads above bank 1_2 also delayed the ``A_DOUT`` registers on the same branch,
+  so a step before it takes tree pads out above the latest sinks, each only while no sink
+  below it becomes earlier than the earliest one, until the sinks lie within 0.45 ns (run
+  release-2.0: ten pads, skew 0.445 ns).
 * Power grid: release 1.2's grid on the new outline, 23 pairs of TopMetal1 straps. An MX bank
   keeps its ``VDD!`` band at its north edge, where the Metal5 VDD stripes at 157 and 179 um from
   its south edge cross it, so the macro grid needs no change, and every bank gets the same
