@@ -349,7 +349,10 @@ no window for MBIST, so ``power_window.sv`` watches the ``A_BIST_EN`` net of the
 and the window runs from its rise to its fall, which is the whole march.
 
 ``power_report.tcl`` reads the netlist, the functional constraints of ``design.json`` and the
-VCD under the scope ``saffron_dbg_tb/dut`` at the typical corner. A SPEF is read when one is
+VCD under the scope ``saffron_dbg_tb/dut`` at the typical corner. It reads a copy of the VCD
+without real value changes, because OpenSTA's reader takes the code of a skipped real variable
+for a time stamp when the code begins with ``#`` and stops (the compact die's first build in
+run release-2.0). The SRAM estimate reads the whole VCD. A SPEF is read when one is
 given. From a database without a SPEF, OpenROAD estimates the wires from placement, with
 propagated clocks, because clock nets get no wire estimate while their clocks are ideal. From
 Verilog without a SPEF, OpenSTA counts pin loads only. Every figure without a SPEF is an
