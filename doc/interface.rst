@@ -260,7 +260,8 @@ Trace, buffer owner and MBIST
        it once the owner is idle. Without a start route the start is tried again in every cycle,
        and ``START_DROPPED`` is set in each, until the owner is idle and the trace starts.
        Clearing ``TRACE_EN`` ends the retries, so a write of 1 to ``CLEAR`` bit 18 then clears
-       ``START_DROPPED``.
+       ``START_DROPPED``. A start at the edge that executes a ``BUF_READ`` or ``MBIST`` that
+       takes the buffer is dropped.
    * - ``BUF_READ`` or ``MBIST`` while the owner is trace, readout or MBIST
      - REFUSED, with no effect on the buffer. This includes an ``MBIST`` during a run.
    * - ``BUF_READ`` from both sources

@@ -258,8 +258,8 @@ The trace has the states OFF, ON, POST, FLUSH and STOPPED, read in ``STATUS.TRAC
   the stop transaction.
 * Clearing ``TRACE_EN`` in ON or POST ends the trace at once.
 * When the trace ends, the state is FLUSH until the packer has written the open word. It is
-  then STOPPED, and the buffer owner returns to idle. Clearing ``TRACE_EN`` moves STOPPED to
-  OFF. Start and stop marks are ignored outside OFF and ON.
+  STOPPED, and the owner idle, from the edge after that write. Clearing ``TRACE_EN`` moves
+  STOPPED to OFF. Start and stop marks are ignored outside OFF and ON.
 * While ``PROG_TRACE`` is 0 the encoder still follows the fetches, so after it is set again
   during a trace a decoder can place execution only from the next branch packet.
 
