@@ -458,6 +458,7 @@ module saffron_dbg_tb;
 
   tap_state_t tap_state = TLR;
   event       update_dr;
+  event       capture_dr;
   int         tdo_oe_errors = 0;
 
   function automatic tap_state_t tap_next(tap_state_t s, bit tms);
@@ -507,6 +508,9 @@ module saffron_dbg_tb;
     jtag_tck = 1'b1;
     if (tap_state == UPD_DR) begin
       ->update_dr;
+    end
+    if (tap_state == CAP_DR) begin
+      ->capture_dr;
     end
     tap_state = jtag_trst_n ? tap_next(tap_state, tms) : TLR;
     #(TCK_HALF);
@@ -1241,6 +1245,10 @@ module saffron_dbg_tb;
     run_case("trace_flush_sync");
     check_start_after_readout();
     check_start_races_readout();
+    check_start_at_error_decode();
+    check_start_against_window_errors();
+    check_start_at_readout_execution();
+    check_start_against_host_error();
   endtask
 
   task automatic trace_start_setup();
@@ -1367,6 +1375,319 @@ module saffron_dbg_tb;
       fail($sformatf("race sweep missed its window: %0d refused, %0d dropped, %0d started",
                      refused, dropped_inside, started_after));
     end
+  endtask
+
+  // START MARK AGAINST PACKETS ANSWERED ERROR
+  localparam logic [31:0] START_FETCH = 32'h0BAD_C0DC;
+
+  task automatic start_mark_setup();
+    restart_unit();
+    window_reg_write(R_ACMP + 0, START_FETCH);
+    window_reg_write(R_ACMP + 2, 32'h05);
+    window_reg_write(R_EVT + 0, 32'h1);
+    window_reg_write(R_ROUTE + 3, 32'h1);
+    window_reg_write(R_CTRL, 32'h0B);
+  endtask
+
+  task automatic rearm_trace();
+    window_reg_write(R_CTRL, 32'h09);
+    window_reg_write(R_CLEAR, 32'h0004_0000);
+    window_reg_write(R_CTRL, 32'h0B);
+  endtask
+
+  function automatic void expect_trace_started(string what, logic [31:0] status);
+    if ((status & 32'h0004_001F) !== 32'h0000_0005) begin
+      fail($sformatf("%s: STATUS %08h, expected trace ON, owner trace and START_DROPPED clear",
+                     what, status));
+    end
+  endfunction
+
+  // The fetch completes at edge n, so its start mark reaches trace control at edge n+4. The
+  // header is stored at edge n+2 and decoded in the cycle that ends at edge n+4.
+  task automatic check_start_at_error_decode();
+    logic [31:0] request, response, value, words [3];
+    int          fetch_seq, header_seq;
+    start_mark_setup();
+    request = 32'h30C6_05C6;
+    fetch_seq = cpu_push(make_fetch(START_FETCH));
+    void'(cpu_push(make_fetch(32'h0000_9000)));
+    header_seq = cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1, request));
+    cpu_wait(header_seq);
+    if (completion_cycle[header_seq] != completion_cycle[fetch_seq] + 2) begin
+      fail($sformatf("start fetch in cycle %0d and BUF_READ header in cycle %0d are not two cycles apart",
+                     completion_cycle[fetch_seq], completion_cycle[header_seq]));
+    end
+    window_wait_inbox(1);
+    window_take(response);
+    check_response("BUF_READ of count 0 at the start edge", request, response, ST_ERROR, 0);
+    window_status(value);
+    if (value[2:0] !== 3'd0) begin
+      fail($sformatf("BUF_READ of count 0 left words in the inbox: MBOX_STATUS %08h", value));
+    end
+    window_reg_read(R_STATUS, value);
+    expect_trace_started("start at the decode of a BUF_READ of count 0", value);
+
+    // start packet of the fetch, then the header write
+    window_reg_write(R_CTRL, 32'h09);
+    cpu_idle(16);
+    window_buf_read(0, 2, words);
+    expect_word("trace against a BUF_READ of count 0, location 0", words[0], 32'h0004_E060);
+    expect_word("trace against a BUF_READ of count 0, location 1", words[1], 32'h05C6_E004);
+  endtask
+
+  // Back-to-back transfers: the start fetch at position offset, the packet from position 6 and
+  // MBOX_STATUS reads elsewhere, which show when the response is in the inbox.
+  task automatic window_packet_try(logic [31:0] packet [2], int length, int offset,
+                                   output logic [31:0] inbox [4], output int inbox_words,
+                                   output logic [31:0] status, output longint start_edge,
+                                   output longint stored_edge, output longint response_edge);
+    logic [31:0] value;
+    int          fetch_seq, last_seq, status_seq [$];
+    rearm_trace();
+    for (int i = 0; i < 24; i++) begin
+      if (i == offset) fetch_seq = cpu_push(make_fetch(START_FETCH));
+      if (i >= 6 && i <= 6 + length) begin
+        last_seq = cpu_push(make_transfer(WINDOW_BASE + (i == 6 ? 32'h4 : 32'h0), 1, packet[i - 6]));
+      end else if (i != offset) begin
+        status_seq.push_back(cpu_push(make_transfer(WINDOW_BASE + 32'h8, 0, 32'h0)));
+      end
+    end
+    cpu_drain();
+
+    start_edge = completion_cycle[fetch_seq] + 5;
+    stored_edge = completion_cycle[last_seq] + 1;
+    response_edge = -1;
+    foreach (status_seq[i]) begin
+      if (response_edge < 0 && completion_data[status_seq[i]][2:0] != 3'd0) begin
+        response_edge = completion_cycle[status_seq[i]];
+      end
+    end
+    window_wait_inbox(1);
+    cpu_idle(8);
+    window_status(value);
+    inbox_words = int'(value[2:0]);
+    for (int i = 0; i < inbox_words; i++) window_take(inbox[i]);
+    window_reg_read(R_STATUS, status);
+  endtask
+
+  // A packet is executed after its last word is stored and answered before a status read shows
+  // the response, so start edges must run from the store to one past that read. A start four
+  // edges after the store would need the fetch to complete in the cycle of that word, which one
+  // bus master cannot do.
+  task automatic check_start_against_window_errors();
+    string names [4];
+    int    lengths [4];
+    names = '{"BUF_READ of count 0", "BUF_READ past location 6143", "BUF_READ of length 1",
+              "MBIST of length 1"};
+    lengths = '{0, 0, 1, 1};
+    start_mark_setup();
+    for (int kind = 0; kind < 4; kind++) begin
+      bit     tried [longint];
+      longint latency;
+      int     refused;
+      latency = -1;
+      refused = 0;
+      for (int offset = 0; offset < 17; offset++) begin
+        logic [31:0] packet [2], inbox [4], status;
+        logic [7:0]  tag;
+        int          words;
+        longint      start_edge, stored_edge, response_edge;
+        string       what;
+        tag = 8'(8'h80 + 32 * kind + offset);
+        case (kind)
+          0:       packet[0] = packet_header(OP_BUF_READ, 0, tag, {2'd0, 1'b0, 13'd1478});
+          1:       packet[0] = packet_header(OP_BUF_READ, 0, tag, {2'd3, 1'b0, 13'd6142});
+          2:       packet[0] = packet_header(OP_BUF_READ, 1, tag, {2'd1, 1'b0, 13'd400});
+          default: packet[0] = packet_header(OP_MBIST, 1, tag, 16'h0);
+        endcase
+        packet[1] = 32'h0;
+        window_packet_try(packet, lengths[kind], offset, inbox, words, status, start_edge,
+                          stored_edge, response_edge);
+        what = $sformatf("%s, start %0d edges after its store", names[kind], start_edge - stored_edge);
+
+        // REFUSED only while the start may precede the execution
+        if (words != 1) begin
+          fail($sformatf("%s: %0d inbox words, expected the response header alone", what, words));
+        end else if (inbox[0][25:24] == ST_REFUSED && start_edge <= response_edge) begin
+          refused++;
+          check_response(what, packet[0], inbox[0], ST_REFUSED, 0);
+        end else begin
+          check_response(what, packet[0], inbox[0], ST_ERROR, 0);
+        end
+        expect_trace_started(what, status);
+        if (response_edge < 0) begin
+          fail($sformatf("%s: no response in the inbox while the stream ran", what));
+        end else if (response_edge - stored_edge > latency) begin
+          latency = response_edge - stored_edge;
+        end
+        tried[start_edge - stored_edge] = 1;
+      end
+
+      // start edges covered
+      for (longint distance = 0; distance <= latency + 1; distance++) begin
+        if (distance != 4 && !tried.exists(distance)) begin
+          fail($sformatf("%s: no start tried %0d edges after the store", names[kind], distance));
+        end
+      end
+      $display("%s against a start mark: response %0d edges after the store, %0d of 17 refused",
+               names[kind], latency, refused);
+    end
+  endtask
+
+  // The edge that executes a readout is only bounded by its store and its response, so it is
+  // found as the first start edge at which the BUF_READ is answered OK. One edge earlier the
+  // trace has started and refuses it, and at that edge the readout takes the buffer and the
+  // start is dropped.
+  task automatic check_start_at_readout_execution();
+    string  outcomes;
+    longint last_refused, first_dropped, first_dropped_response;
+    int     rank, last_rank;
+    start_mark_setup();
+    outcomes = "";
+    last_refused = -100;
+    first_dropped = -100;
+    first_dropped_response = -100;
+    last_rank = 0;
+    for (int offset = 0; offset < 17; offset++) begin
+      logic [31:0] packet [2], inbox [4], status;
+      int          words;
+      longint      start_edge, stored_edge, response_edge, distance;
+      string       what;
+      packet[0] = packet_header(OP_BUF_READ, 0, 8'(8'h40 + offset), {2'd1, 1'b0, 13'd400});
+      packet[1] = 32'h0;
+      window_packet_try(packet, 0, offset, inbox, words, status, start_edge, stored_edge,
+                        response_edge);
+      distance = start_edge - stored_edge;
+      what = $sformatf("BUF_READ of one location, start %0d edges after its store", distance);
+      if (words == 1 && inbox[0][25:24] == ST_REFUSED) begin
+        rank = 0;
+        outcomes = {outcomes, "R"};
+        check_response(what, packet[0], inbox[0], ST_REFUSED, 0);
+        expect_trace_started(what, status);
+        if (start_edge > response_edge) fail($sformatf("%s: refused after its response", what));
+        last_refused = distance;
+      end else if (words == 2 && (status & 32'h0004_001F) === 32'h0004_0000) begin
+        rank = 1;
+        outcomes = {outcomes, "D"};
+        check_response(what, packet[0], inbox[0], ST_OK, 1);
+        if (first_dropped == -100) begin
+          first_dropped = distance;
+          first_dropped_response = response_edge - stored_edge;
+        end
+      end else if (words == 2) begin
+        rank = 2;
+        outcomes = {outcomes, "S"};
+        check_response(what, packet[0], inbox[0], ST_OK, 1);
+        expect_trace_started(what, status);
+      end else begin
+        rank = 3;
+        outcomes = {outcomes, "?"};
+        fail($sformatf("%s: %0d inbox words, header %08h, STATUS %08h", what, words, inbox[0], status));
+      end
+      if (rank < last_rank) begin
+        fail($sformatf("%s: outcome %s after %s", what, outcomes.substr(offset, offset),
+                       outcomes.substr(offset - 1, offset - 1)));
+      end
+      last_rank = rank;
+    end
+
+    // executing edge
+    $display("start against a readout by offset: %s, first dropped %0d edges after the store",
+             outcomes, first_dropped);
+    if (last_refused == -100 || first_dropped == -100) begin
+      fail($sformatf("readout sweep %s has no refusal or no dropped start", outcomes));
+    end else if (first_dropped != last_refused + 1) begin
+      fail($sformatf("readout sweep %s places the executing edge between %0d and %0d edges after the store",
+                     outcomes, last_refused, first_dropped));
+    end else if (first_dropped < 1 || first_dropped > first_dropped_response) begin
+      fail($sformatf("readout executed %0d edges after its store, response %0d edges after it",
+                     first_dropped, first_dropped_response));
+    end
+  endtask
+
+  // edges counted from the start of the try
+  task automatic host_packet_try(logic [31:0] request, int delay, output longint start_edge,
+                                 output longint update_edge, output longint capture_edge);
+    logic [31:0] response, status;
+    longint      base;
+    int          fetch_seq;
+    bit          header;
+    string       what;
+    rearm_trace();
+    base = cycle;
+
+    // Four idle TCK cycles let the response reach the capture of the next scan, which keeps
+    // the sweep short.
+    fork
+      begin
+        host_send(request, 1'b1);
+        tck_idle(4);
+        host_scan(32'h0, 1'b0, 1'b0);
+      end
+      begin
+        @(update_dr);
+        update_edge = cycle - base;
+        @(capture_dr);
+        capture_edge = cycle - base;
+      end
+      begin
+        cpu_idle(delay);
+        fetch_seq = cpu_push(make_fetch(START_FETCH));
+        cpu_wait(fetch_seq);
+      end
+    join
+    start_edge = completion_cycle[fetch_seq] + 5 - base;
+    what = $sformatf("host BUF_READ past location 6143, start %0d edges after Update-DR",
+                     start_edge - update_edge);
+    if (host_rx.size() == 0) begin
+      fail($sformatf("%s: response not captured by the scan after the request", what));
+      capture_edge = -1;
+    end
+
+    host_recv(response, header);
+    if (!header) fail($sformatf("%s: response without header flag", what));
+    if (response[25:24] == ST_REFUSED && (capture_edge < 0 || start_edge <= capture_edge)) begin
+      check_response(what, request, response, ST_REFUSED, 0);
+    end else begin
+      check_response(what, request, response, ST_ERROR, 0);
+    end
+    window_reg_read(R_STATUS, status);
+    expect_trace_started(what, status);
+  endtask
+
+  // A host packet is executed after the Update-DR that stores it and answered before the
+  // Capture-DR that returns the response, so start edges must run from four edges before the
+  // bench's Update-DR event (the word can land half a TCK cycle earlier) to one past the capture.
+  task automatic check_start_against_host_error();
+    logic [31:0] request;
+    longint      start_edge, update_edge, capture_edge, first_update, span;
+    bit          tried [longint];
+    int          tries;
+    start_mark_setup();
+
+    // start long before the packet, which places Update-DR and the capture
+    request = packet_header(OP_BUF_READ, 0, 8'hA0, {2'd2, 1'b0, 13'd6143});
+    host_packet_try(request, 0, start_edge, update_edge, capture_edge);
+    first_update = update_edge;
+    span = capture_edge - update_edge;
+
+    // sweep
+    tries = 0;
+    for (longint delay = first_update - 14; delay <= first_update + span - 4; delay++) begin
+      tries++;
+      request = packet_header(OP_BUF_READ, 0, 8'(8'hA0 + tries), {2'd2, 1'b0, 13'd6143});
+      host_packet_try(request, int'(delay), start_edge, update_edge, capture_edge);
+      tried[start_edge - update_edge] = 1;
+      if (capture_edge - update_edge > span) span = capture_edge - update_edge;
+    end
+    for (longint distance = -4; distance <= span + 1; distance++) begin
+      if (!tried.exists(distance)) begin
+        fail($sformatf("host BUF_READ past location 6143: no start tried %0d edges after Update-DR",
+                       distance));
+      end
+    end
+    $display("host BUF_READ past location 6143 against a start mark: %0d tries, capture %0d edges after Update-DR",
+             tries + 1, span);
   endtask
 
   task automatic test_random();
