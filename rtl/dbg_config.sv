@@ -153,6 +153,7 @@ module dbg_config #(
   logic [2:0]   destination_free;
   logic         destination_waiting;
   logic [1:0]   status_next;
+  logic [1:0]   claim_status;
   logic         message_ok;
   logic         finish_message;
   logic [31:0]  read_value;
@@ -814,8 +815,10 @@ module dbg_config #(
   assign mbist_start  = mbist_start_q;
 
   // The trace may not start between the decision on a buffer read or MBIST packet and the
-  // moment the buffer owner changes, or between the words of one buffer read.
-  assign buffer_claim = (state_q != IDLE) && (opcode == OP_BUF_READ || opcode == OP_MBIST);
+  // moment the buffer owner changes, or between the words of one buffer read. A packet that
+  // is answered ERROR or REFUSED never takes the buffer, so it claims nothing.
+  assign claim_status = (state_q == DECODE) ? status_next : status_q;
+  assign buffer_claim = (state_q != IDLE) && (opcode == OP_BUF_READ || opcode == OP_MBIST) && claim_status == STATUS_OK;
 
   assign clock_request = root_enable;
 
