@@ -39,7 +39,12 @@ run                          what it checks
                              ``MBOX_CLEAR``
 ``test=trace``               six trace cases against the model (one with a sync due in
                              FLUSH, which must be held back so that the last group is
-                             written), a start after a readout, and a start racing a readout
+                             written), a start after a readout, a start racing a readout,
+                             a start mark against ``BUF_READ`` and ``MBIST`` packets
+                             answered ERROR from either source, swept over every edge from
+                             the packet's store to its response, a start at the edge
+                             that executes a valid ``BUF_READ``, which is dropped, and
+                             ``STATUS`` read across the end of a two-word FLUSH
 ``test=halt``                every comparator, each with ``RANGE`` set and fetches at and
                              around both bounds, the halt latency with 0 to 3 wait states,
                              sequences, counters, debug disabled and enabled mid-stream, the
@@ -230,11 +235,10 @@ below as 25, 28 and 103.
      - control
      - The packer signals the end of the flush one cycle after the flush request, whatever is
        left in staging.
-     - With more than 16 bytes staged, the trace reaches STOPPED at the edge at which the second,
-       padded word is written, instead of one cycle later. The encoder is still in FLUSH in the
-       cycle of that write, so the word is written. Buffer contents and ``TRACE_PTR`` are
-       unchanged. The specification fixes neither the length of FLUSH nor the edge at which a
-       ``STATUS`` read executes, so the one-cycle difference is free at the ports.
+     - Caught by ``test=trace`` since the case described below the table was added. With more
+       than 16 bytes staged, the trace reaches STOPPED at the edge at which the second, padded
+       word is written, instead of one edge later as the specification states. Buffer contents
+       and ``TRACE_PTR`` are unchanged.
    * - 103
      - control
      - The gate of the ``A_DOUT`` registers stays open whenever the buffer clock runs.
@@ -243,8 +247,19 @@ below as 25, 28 and 103.
        is open anyway. The extra edges reload the value already held, so readout data and MBIST
        compares are unchanged and only power rises.
 
-No check was added to the bench for the other mutants in the table. A check on the length of
-FLUSH, or on the phase of a bank clock, would test the RTL rather than the specification.
+No check was added to the bench for mutants 6, 25, 28 and 103. A check on the phase of a bank
+clock, or on a clock gate that only saves power, would test the RTL rather than the
+specification.
+
+The case for mutant 104 is part of ``test=trace``. The specification fixes the edge at which
+the trace is ON after a start fetch, the cycle in which FLUSH begins after a stop fetch with
+``POST_COUNT`` 3, and STOPPED from the edge after the padded word's write. The edge at which a
+window ``REG_READ`` of ``STATUS`` sees the state is not documented, so a first sweep places the
+read against the start and a second moves the same read across the end of a FLUSH with 24
+bytes staged. The write edge is taken from the banks' ``A_MEN``, because the trace latency to
+the buffer is free. A copy of the RTL with the mutation fails::
+
+  ERROR 636573.8 ns cycle 76383: STATUS read 4 edges after FLUSH began, padded word written 4 edges after it: STATUS 00000010, expected TRACE 3 and OWNER 1
 
 The case for mutant 1 is part of ``test=halt``. Comparator 0 has a mask of zero and matches
 every transaction, and event 0 is routed to ``dma_freeze``, ``timer_freeze`` and
@@ -338,11 +353,11 @@ Gate-level simulation of the mutants and a bench with faults injected into the b
 run. The MBIST fault-injection test in ``tests/mbist/`` connects ``dbg_mbist`` to behavioural
 memories without ``dbg_trace_buffer``, so mutants 5 and 103 are outside its reach.
 
-Limits of release 2.0's checks
-------------------------------
+Limits of the repair checks
+---------------------------
 
-The checks added for release 2.0's five repairs each failed on the RTL before the repair and
-pass after it. They cover less than the rules they stand for:
+The checks added for the repairs of releases 2.0 and 2.1 each failed on the RTL before the
+repair and pass after it. They cover less than the rules they stand for:
 
 * ``MBOX_STATUS`` behind a window write is checked after header writes and an
   ``MBOX_CLEAR``, not after data writes, and bit 8 is not checked there.
@@ -366,3 +381,21 @@ pass after it. They cover less than the rules they stand for:
   The other registers on gated clocks that set a status bit or drive another unit were read
   for the same fault, and none was found apart from the packer's staging in the cycle after
   FLUSH.
+* The start against packets answered ERROR is swept for four CPU packets (``BUF_READ`` of
+  count 0, past location 6,143 and of length 1, ``MBIST`` of length 1) and for one host packet
+  (``BUF_READ`` past location 6,143) at one ratio of TCK to clk_sys. A start four edges after
+  the CPU packet's store would need the fetch and the packet's last word to complete in one
+  cycle, which one bus master cannot do, so only the host sweep covers that distance.
+* The specification does not say whether ERROR or REFUSED wins for an invalid ``BUF_READ``
+  or ``MBIST`` while the owner is not idle. The sweeps accept REFUSED only where the start
+  may come before the packet's execution, and the repaired RTL answered ERROR in every try.
+* The documents place the edge that executes a valid ``BUF_READ`` only between its store
+  and its response, so the check finds it as the first start edge at which the packet is
+  answered OK. A design that started the trace and refused the readout at that edge would
+  move the boundary one edge later and still pass. A valid ``MBIST`` at the start's edge is
+  not checked, because each try costs a full MBIST run.
+* The end of FLUSH is checked for one case (``POST_COUNT`` 3, 24 bytes staged, CPU reads). It
+  assumes that a ``REG_READ`` executes at the same distance after its store in both sweeps and
+  that ``STATUS.TRACE`` and ``STATUS.OWNER`` change in the same order against a read. An end by
+  clearing ``TRACE_EN`` or with ``POST_COUNT`` 0, and a FLUSH with 16 bytes or fewer staged,
+  are not checked.

@@ -1249,6 +1249,7 @@ module saffron_dbg_tb;
     check_start_against_window_errors();
     check_start_at_readout_execution();
     check_start_against_host_error();
+    check_stopped_edge();
   endtask
 
   task automatic trace_start_setup();
@@ -1688,6 +1689,200 @@ module saffron_dbg_tb;
     end
     $display("host BUF_READ past location 6143 against a start mark: %0d tries, capture %0d edges after Update-DR",
              tries + 1, span);
+  endtask
+
+  // END OF FLUSH AGAINST A STATUS READ
+  localparam logic [31:0] STOP_FETCH = 32'h0BAD_C0E0;
+  localparam int          FLUSH_POST_COUNT = 3;
+
+  bit     bank_watch = 0;
+  longint bank_last_cycle = -1;        // last cycle with A_MEN high on any bank
+
+  always @(negedge clk_sys) begin
+    if (bank_watch && saffron_dbg_tb_banks::memory_enable !== 12'h0) begin
+      bank_last_cycle = cycle;
+    end
+  end
+
+  task automatic flush_end_setup();
+    start_mark_setup();
+    window_reg_write(R_ACMP + 4, STOP_FETCH);
+    window_reg_write(R_ACMP + 6, 32'h05);
+    window_reg_write(R_EVT + 1, 32'h2);
+    window_reg_write(R_ROUTE + 4, 32'h2);
+    window_reg_write(R_POST_COUNT, 32'(FLUSH_POST_COUNT));
+  endtask
+
+  // Back-to-back transfers: the start fetch, three MBOX_STATUS reads, the stop fetch, and the
+  // STATUS read's header after_stop positions behind it, with MBOX_STATUS reads elsewhere.
+  task automatic flush_status_try(logic [31:0] request, int after_stop,
+                                  output logic [31:0] inbox [4], output int inbox_words,
+                                  output longint stop_cycle, output longint stored_edge,
+                                  output longint response_edge, output longint bank_cycle);
+    logic [31:0] value;
+    int          stop_seq, header_seq, status_seq [$];
+    rearm_trace();
+    bank_last_cycle = -1;
+    bank_watch = 1;
+    for (int i = 0; i < 32; i++) begin
+      if (i == 0) void'(cpu_push(make_fetch(START_FETCH)));
+      else if (i == 4) stop_seq = cpu_push(make_fetch(STOP_FETCH));
+      else if (i == 4 + after_stop) header_seq = cpu_push(make_transfer(WINDOW_BASE + 32'h4, 1, request));
+      else status_seq.push_back(cpu_push(make_transfer(WINDOW_BASE + 32'h8, 0, 32'h0)));
+    end
+    cpu_drain();
+    cpu_idle(8);
+    bank_watch = 0;
+
+    stop_cycle = completion_cycle[stop_seq];
+    stored_edge = completion_cycle[header_seq] + 1;
+    bank_cycle = bank_last_cycle;
+    response_edge = -1;
+    foreach (status_seq[i]) begin
+      if (response_edge < 0 && completion_data[status_seq[i]][2:0] != 3'd0) begin
+        response_edge = completion_cycle[status_seq[i]];
+      end
+    end
+    if (completion_cycle[header_seq] - stop_cycle != longint'(after_stop)) begin
+      fail($sformatf("STATUS read %0d cycles behind the stop fetch, placed %0d behind it",
+                     completion_cycle[header_seq] - stop_cycle, after_stop));
+    end
+    window_wait_inbox(2);
+    window_status(value);
+    inbox_words = int'(value[2:0]);
+    for (int i = 0; i < inbox_words; i++) window_take(inbox[i]);
+  endtask
+
+  // The edge that executes a REG_READ is only bounded by its store and its response, so it is
+  // calibrated against the start mark, which sets ON at edge c+5 for a fetch completing in
+  // cycle c. The same read is then swept across the end of FLUSH. FLUSH begins at edge c+N+6
+  // after a stop fetch in cycle c with POST_COUNT = N, and STOPPED follows at the edge after
+  // the bank write of the padded word, which is the edge after the last cycle with A_MEN high.
+  task automatic check_stopped_edge();
+    string  outcomes;
+    longint last_on, first_off, read_offset, response_lag, write_edge;
+    bit     seen [longint];
+    flush_end_setup();
+
+    // read edge from a start mark
+    outcomes = "";
+    last_on = -100;
+    first_off = 100;
+    response_lag = -1;
+    for (int offset = 0; offset < 17; offset++) begin
+      logic [31:0] packet [2], inbox [4], status;
+      int          words;
+      longint      start_edge, stored_edge, response_edge, distance;
+      string       what;
+      packet[0] = packet_header(OP_REG_READ, 0, 8'(8'h60 + offset), {8'h0, R_STATUS});
+      packet[1] = 32'h0;
+      window_packet_try(packet, 0, offset, inbox, words, status, start_edge, stored_edge,
+                        response_edge);
+      distance = start_edge - stored_edge;
+      what = $sformatf("STATUS read, start %0d edges after its store", distance);
+      expect_trace_started(what, status);
+      if (words != 2) begin
+        fail($sformatf("%s: %0d inbox words", what, words));
+        continue;
+      end
+      check_response(what, packet[0], inbox[0], ST_OK, 1);
+      if (inbox[1][4:0] === 5'b00101) begin
+        outcomes = {outcomes, "N"};
+        if (distance > last_on) last_on = distance;
+      end else if (inbox[1][4:0] === 5'b00000) begin
+        outcomes = {outcomes, "F"};
+        if (distance < first_off) first_off = distance;
+      end else begin
+        outcomes = {outcomes, "?"};
+        fail($sformatf("%s: STATUS %08h, expected trace OFF or ON", what, inbox[1]));
+      end
+
+      // A fetch just ahead of the first MBOX_STATUS read that shows the response hides the
+      // cycle in which it arrived, so that try does not time the response.
+      if (start_edge - 5 == response_edge - 1) continue;
+      if (response_lag < 0) response_lag = response_edge - stored_edge;
+      else if (response_edge - stored_edge != response_lag) begin
+        fail($sformatf("%s: response %0d edges after the store, earlier %0d", what,
+                       response_edge - stored_edge, response_lag));
+      end
+    end
+    $display("STATUS read against a start mark by offset: %s, ON up to %0d edges after the store",
+             outcomes, last_on);
+    if (last_on == -100 || first_off == 100 || first_off != last_on + 1) begin
+      fail($sformatf("start sweep %s places the read between %0d and %0d edges after the store",
+                     outcomes, last_on, first_off));
+      return;
+    end
+    read_offset = last_on;
+
+    // status reads across the end of FLUSH
+    outcomes = "";
+    for (int after_stop = FLUSH_POST_COUNT + 1; after_stop <= FLUSH_POST_COUNT + 15; after_stop++) begin
+      logic [31:0] request, inbox [4], status, wanted;
+      int          words;
+      longint      stop_cycle, stored_edge, response_edge, bank_cycle;
+      longint      read_edge, flush_edge, stopped_edge;
+      string       what;
+      request = packet_header(OP_REG_READ, 0, 8'(8'hA0 + after_stop), {8'h0, R_STATUS});
+      flush_status_try(request, after_stop, inbox, words, stop_cycle, stored_edge,
+                       response_edge, bank_cycle);
+      read_edge = stored_edge + read_offset;
+      flush_edge = stop_cycle + FLUSH_POST_COUNT + 6;
+      stopped_edge = bank_cycle + 2;
+      what = $sformatf("STATUS read %0d edges after FLUSH began, padded word written %0d edges after it",
+                       read_edge - flush_edge, bank_cycle + 1 - flush_edge);
+      write_edge = bank_cycle + 1 - flush_edge;
+      window_reg_read(R_STATUS, status);
+      if ((status & 32'h0004_001F) !== 32'h0000_0010) begin
+        fail($sformatf("%s: STATUS %08h after the stream, expected STOPPED and owner idle", what, status));
+      end
+      if (bank_cycle < flush_edge) begin
+        fail($sformatf("%s: no bank write in FLUSH", what));
+        continue;
+      end
+      // same decoder timing as in the start sweep
+      if (response_edge - stored_edge != response_lag) begin
+        fail($sformatf("%s: response %0d edges after the store, %0d in the start sweep", what,
+                       response_edge - stored_edge, response_lag));
+      end
+      if (words != 2) begin
+        fail($sformatf("%s: %0d inbox words", what, words));
+        continue;
+      end
+      check_response(what, request, inbox[0], ST_OK, 1);
+
+      if (read_edge >= stopped_edge) wanted = 32'h10;
+      else if (read_edge >= flush_edge) wanted = 32'h0D;
+      else wanted = 32'h09;
+      case (inbox[1][4:0])
+        5'h10:   outcomes = {outcomes, "S"};
+        5'h0D:   outcomes = {outcomes, "F"};
+        5'h09:   outcomes = {outcomes, "P"};
+        default: outcomes = {outcomes, "?"};
+      endcase
+      seen[read_edge - stopped_edge] = 1;
+      if (inbox[1][4:0] !== wanted[4:0]) begin
+        fail($sformatf("%s: STATUS %08h, expected TRACE %0d and OWNER %0d", what, inbox[1],
+                       wanted[4:2], wanted[1:0]));
+      end
+    end
+    $display("STATUS read across the end of FLUSH: %s, padded word written %0d edges after FLUSH began",
+             outcomes, write_edge);
+    if (!seen.exists(-1) || !seen.exists(0)) begin
+      fail($sformatf("FLUSH sweep %s has no read one edge before or at the edge of STOPPED", outcomes));
+    end
+
+    // The stream stages 1 + 27 + 1 + 27 = 56 bytes, so 24 remain when the last group is
+    // appended and FLUSH writes them as two words, the second with 8 bytes of padding.
+    begin
+      logic [31:0] words [3];
+      expect_register(0, R_TRACE_PTR, 32'h4);
+      window_buf_read(12, 3, words);
+      expect_word("padded word, location 12", words[0], 32'hE004_0008);
+      expect_word("padded word, location 14", words[2], 32'h0);
+      window_buf_read(15, 1, words);
+      expect_word("padded word, location 15", words[0], 32'h0);
+    end
   endtask
 
   task automatic test_random();

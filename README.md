@@ -137,7 +137,7 @@ Open:
 - Mutants 6, 27 and 30 (all modules) and 104 (control) survive on both dies, with their reasons
   in the verification notes.
 - The checks added for release 2.0's repairs cover less than the rules they stand for, and
-  the verification notes list where (section Limits of release 2.0's checks). A `rst_sys_n`
+  the verification notes list where (section Limits of the repair checks). A `rst_sys_n`
   that reaches the TCK side only after a scan's Update-DR still lets that push be taken, a
   bound that the interface specification states.
 - The integration notes' procedure for a spare flop has not been run.
