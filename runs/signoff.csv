@@ -11,19 +11,19 @@ saffron_dbg,bench_watch_end_ns,35531.9
 saffron_dbg,bench_watch_start_ns,9583
 saffron_dbg,bench_workload_end_ns,20924.2
 saffron_dbg,bench_workload_start_ns,10241.3
-saffron_dbg,cell_area_um2,558919
+saffron_dbg,cell_area_um2,561981
 saffron_dbg,core_area_um2,2.34281e+06
 saffron_dbg,die_area_um2,2.41096e+06
-saffron_dbg,excepted_endpoints,11340
+saffron_dbg,excepted_endpoints,11318
 saffron_dbg,exceptions,19
-saffron_dbg,hold_slack_ns,0.056469
+saffron_dbg,hold_slack_ns,0.041194
 saffron_dbg,max_delays_ns,83.333
 saffron_dbg,period_ns,8.333
-saffron_dbg,power_mw,50.5581
-saffron_dbg,setup_slack_ns,0.142782
-saffron_dbg,synth_cells,20365
-saffron_dbg,timed_endpoints,47035
-saffron_dbg,wire_length_um,2.48082e+06
+saffron_dbg,power_mw,50.8516
+saffron_dbg,setup_slack_ns,0.131385
+saffron_dbg,synth_cells,20266
+saffron_dbg,timed_endpoints,47181
+saffron_dbg,wire_length_um,2.5269e+06
 saffron_dbg_compact,bench_buffer_words_per_cycle,1
 saffron_dbg_compact,bench_cycles,1282
 saffron_dbg_compact,bench_encoder_txn_per_cycle,1
@@ -36,19 +36,19 @@ saffron_dbg_compact,bench_watch_end_ns,35531.9
 saffron_dbg_compact,bench_watch_start_ns,9583
 saffron_dbg_compact,bench_workload_end_ns,20924.2
 saffron_dbg_compact,bench_workload_start_ns,10241.3
-saffron_dbg_compact,cell_area_um2,554455
+saffron_dbg_compact,cell_area_um2,552860
 saffron_dbg_compact,core_area_um2,1.98355e+06
 saffron_dbg_compact,die_area_um2,2.04637e+06
 saffron_dbg_compact,excepted_endpoints,11328
 saffron_dbg_compact,exceptions,19
-saffron_dbg_compact,hold_slack_ns,0.031376
+saffron_dbg_compact,hold_slack_ns,0.040443
 saffron_dbg_compact,max_delays_ns,83.333
 saffron_dbg_compact,period_ns,8.333
-saffron_dbg_compact,power_mw,50.3569
-saffron_dbg_compact,setup_slack_ns,0.066163
-saffron_dbg_compact,synth_cells,20365
-saffron_dbg_compact,timed_endpoints,46795
-saffron_dbg_compact,wire_length_um,2.38819e+06
+saffron_dbg_compact,power_mw,50.0956
+saffron_dbg_compact,setup_slack_ns,0.067912
+saffron_dbg_compact,synth_cells,20266
+saffron_dbg_compact,timed_endpoints,46764
+saffron_dbg_compact,wire_length_um,2.38794e+06
 saffron_dbg_eco,bench_buffer_words_per_cycle,1
 saffron_dbg_eco,bench_cycles,1282
 saffron_dbg_eco,bench_encoder_txn_per_cycle,1
