@@ -8,8 +8,8 @@ assume at each port and how to read the hand-off views. Port functions are in th
 specification (section Ports), and the behaviour at the ports and registers is in the
 Saffron-DBG interface specification.
 
-Every figure below that is taken from a layout comes from the final database of release 2.0's
-first die (run release-2.0, commit d1388ef), which sign-off passed.
+Every figure below that is taken from a layout comes from the final database of release 2.1's
+first die (run release-2.1, commit 0eac858), which sign-off passed.
 
 Ports
 -----
@@ -17,7 +17,7 @@ Ports
 Budgets are the port delays of the block's constraints. A budget counts either from the mean
 clock arrival at the block's registers, as sign-off defines it, or from the clock pin. Inputs
 are driven by sg13g2_buf_2 and outputs load 20 fF in every mode. The slacks are sign-off's
-worst path per endpoint in release 2.0, setup at the slow corner and hold at the fast corner,
+worst path per endpoint in release 2.1, setup at the slow corner and hold at the fast corner,
 each the worst of func, shift and mbist.
 
 .. list-table::
@@ -46,7 +46,7 @@ each the worst of func, shift and mbist.
      - in
      - asynchronous, bound of 8.333 ns to its synchroniser
      - the port
-     - 7.741 ns
+     - 7.677 ns
      - not checked
    * - ``bus_haddr``, ``bus_htrans``, ``bus_hwrite``, ``bus_hsize``, ``bus_hburst``,
        ``bus_hprot``, ``bus_hmastlock``, ``bus_hwdata``, ``bus_hrdata``, ``bus_hready``,
@@ -54,20 +54,20 @@ each the worst of func, shift and mbist.
      - in
      - 4.2 ns, 0 ns
      - ``clk_sys`` mean
-     - 0.320 ns
-     - 0.059 ns
+     - 0.131 ns
+     - 0.082 ns
    * - ``mbox_hrdata[31:0]``
      - out
      - 3.7 ns, 0 ns
      - ``clk_sys`` mean
-     - 1.590 ns
-     - 0.139 ns
+     - 2.218 ns
+     - 0.155 ns
    * - ``halt``
      - out
      - 3.3 ns, 0 ns
      - ``clk_sys`` mean
-     - 3.346 ns
-     - 0.409 ns
+     - 3.716 ns
+     - 0.270 ns
    * - **east edge**
      -
      -
@@ -78,8 +78,8 @@ each the worst of func, shift and mbist.
      - out
      - 3.3 ns, 0 ns
      - ``clk_sys`` mean
-     - 3.201 ns
-     - 0.401 ns
+     - 3.350 ns
+     - 0.321 ns
    * - **north edge**
      -
      -
@@ -96,20 +96,20 @@ each the worst of func, shift and mbist.
      - in
      - asynchronous, bound of 25 ns to its synchroniser
      - the port
-     - 21.263 ns
+     - 20.268 ns
      - not checked
    * - ``jtag_tms``, ``jtag_tdi``
      - in
      - 22.5 ns, 0 ns after the falling edge
      - ``jtag_tck`` pin
-     - 1.189 ns
-     - 24.597 ns
+     - 1.057 ns
+     - 24.602 ns
    * - ``jtag_tdo``, ``jtag_tdo_oe``
      - out
      - 22.5 ns, 0 ns, launched on the falling edge
      - ``jtag_tck`` pin
-     - 0.143 ns
-     - 25.211 ns
+     - 0.146 ns
+     - 25.206 ns
    * - **west edge**
      -
      -
@@ -126,20 +126,20 @@ each the worst of func, shift and mbist.
      - in
      - 22.5 ns, 0 ns in shift
      - ``clk_sys`` mean
-     - 17.326 ns
-     - 0.395 ns
+     - 17.883 ns
+     - 0.264 ns
    * - ``scan_in[7:0]``
      - in
      - 22.5 ns, 0 ns, ``scan_in[7]`` after the falling edge of TCK
      - ``clk_sys`` mean, chain 7 ``jtag_tck`` mean
-     - 23.360 ns
-     - 0.065 ns
+     - 23.409 ns
+     - 0.041 ns
    * - ``scan_out[7:0]``
      - out
      - 22.5 ns, 0 ns
      - as ``scan_in``
-     - 24.157 ns
-     - 0.276 ns
+     - 24.247 ns
+     - 0.317 ns
 
 The TMS and TDI figures come from the final stage's report of the paths that start at these
 pins (``build/backend/final_jtag_inputs.txt``), one session for each mode and corner on the
@@ -152,14 +152,15 @@ read by nothing, and they are ports so that the port list is the whole master po
 ``scan_en`` is timed in shift alone, at the SCE pin of every scan flop and of every clock gate
 that it opens. In func and mbist it is held at 0.
 
-The mean arrival that the budgets count from lies 3.387, 2.093 and 1.371 ns after the
-``clk_sys`` pin at the slow, typical and fast corners, and 1.379, 0.900 and 0.621 ns after the
+The mean arrival that the budgets count from lies 2.832, 1.749 and 1.141 ns after the
+``clk_sys`` pin at the slow, typical and fast corners, and 1.323, 0.858 and 0.586 ns after the
 ``jtag_tck`` pin, with sg13g2_buf_2 driving the pin. Each input loads its net with one cell,
-except that ``jtag_tck`` also feeds the inverter of the TDO branch, ``test_mode`` also
-carries an antenna diode and the unread bus inputs feed nothing. The slow timing model gives
-the largest input pin capacitance to ``test_mode`` (185.3 fF), a static input whose buffer
-sits near the middle of the die, then to ``clk_sys`` (90.8 fF), ``rst_sys_n`` (49.1 fF),
-``bus_haddr[22]`` (42.3 fF) and ``jtag_trst_n`` (34.8 fF), and the load of every port.
+except that ``jtag_tck`` also feeds the inverter of the TDO branch, ``jtag_trst_n`` and
+``test_mode`` also carry an antenna diode and the unread bus inputs feed nothing. The slow
+timing model gives the largest input pin capacitance to ``jtag_trst_n`` (271.9 fF), whose
+buffer is placed about 850 um south of its pin, then to ``test_mode`` (171.2 fF), a static
+input whose buffer sits near the middle of the die, ``scan_en`` (78.4 fF), ``clk_sys``
+(77.1 fF) and ``rst_sys_n`` (66.2 fF), and the load of every port.
 
 Clocks
 ------
@@ -176,13 +177,13 @@ Clocks
   pin so that the block's insertion delay below lines up with the registers that it talks to.
   The figures are the own clock tree report's on sign-off's parasitics, with sg13g2_buf_2
   driving the pin, in ns from the pin (earliest, mean, latest). The bank clock pins are among
-  the ``clk_sys`` pins and arrive 0.14 to 0.47 ns ahead of the latest register at slow.
+  the ``clk_sys`` pins and arrive 0.097 to 0.485 ns ahead of the latest register at slow.
 
   =======  ======================  ======================  ======================
   clock    slow                    typical                 fast
   =======  ======================  ======================  ======================
-  clk_sys  3.242, 3.387, 3.708     2.007, 2.094, 2.337     1.294, 1.372, 1.561
-  tck      1.231, 1.389, 1.506     0.783, 0.907, 0.978     0.529, 0.625, 0.675
+  clk_sys  2.612, 2.832, 3.097     1.633, 1.749, 1.948     1.076, 1.141, 1.301
+  tck      1.269, 1.332, 1.392     0.816, 0.865, 0.911     0.554, 0.590, 0.626
   =======  ======================  ======================  ======================
 
   The two TDO flops are clocked from the falling edge of ``jtag_tck`` through the inverter at
@@ -231,7 +232,7 @@ Test
 Every flop is a scan flop. Shift runs at 20 MHz with ``test_mode`` high. ``scan_en`` is high
 in shift and low in capture, and it is timed in shift (its row in the ports table). It opens
 every clock gate except the bank gates. ``scan_out`` carries chain data only in shift. The
-chains of release 2.0, as the scan shift script traces them in the final netlist:
+chains of release 2.1, as the scan shift script traces them in the final netlist:
 
 =======  ====================================  ============  =====  ============
 chain    ports                                 clock         flops  shift cycles
@@ -291,10 +292,10 @@ Each bar is a pin of its own in the abstract and in the supply netlist, and the 
 five of each rail. TopMetal2 is left empty for the chip.
 
 The block holds its static drop to 1.6% of 1.2 V (19.2 mV) at the peak workload's own power,
-which is 2% at 1.25 times the peak draw. In release 2.0 sign-off measured 0.32% (3.80 mV) at
-50.6 mW, on the MBIST run of the testbench (all twelve banks, mbist mode, typical corner), with
-ideal supplies at the ten feed points. The own power script puts the MBIST run at 68.5 mW with
-the SRAM estimate, and scaled linearly to 1.25 times that the drop is 0.54% (6.44 mV). The
+which is 2% at 1.25 times the peak draw. In release 2.1 sign-off measured 0.32% (3.88 mV) at
+50.9 mW, on the MBIST run of the testbench (all twelve banks, mbist mode, typical corner), with
+ideal supplies at the ten feed points. The own power script puts the MBIST run at 68.9 mW with
+the SRAM estimate, and scaled linearly to 1.25 times that the drop is 0.55% (6.56 mV). The
 chip's own drop adds to it. The 0.80 nF of decap in the free rows (Saffron-DBG specification,
 section Floorplan) is not counted in these static figures.
 
@@ -306,8 +307,8 @@ places them after global placement, over the whole core including the row channe
 central channel, so that every logic cell of the final database lies within 150 um of a group's
 centre, and the spare logic cells make up at least 2% of the logic cells (fill, decap, antennas
 and SRAMs aside). ``scripts/spare_report.py`` checks both on the final database in
-``make signoff``. Release 2.0 has 67 groups with 938 spare logic cells (3.14% of the logic
-cells), and no logic cell lies farther than 124.4 um from a group's centre. The spare map
+``make signoff``. Release 2.1 has 76 groups with 1,064 spare logic cells (3.58% of the logic
+cells), and no logic cell lies farther than 119.8 um from a group's centre. The spare map
 ``saffron_dbg_spares.tsv`` among the hand-off views gives the name, cell and lower-left corner
 of every spare and revision cell, and the layout picture marks each group with a white box and
 each revision pair with a green one.
@@ -373,7 +374,7 @@ Hand-off views
 the same database, so it runs after the sign-off command. ``make signoff`` builds the views
 ahead of that command. With ``BACKEND_DIR=folder`` both targets take a copy of a final database
 as it stands and rebuild no stage. The figures in these notes come from views that
-``make signoff`` built from the final database of release 2.0's first die.
+``make signoff`` built from the final database of release 2.1's first die.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,7 @@ against ``clk_sys`` or ``jtag_tck``, outputs a clock-to-output table over the lo
 pin (to which the model's pin capacitance is added), and the clock pins their shortest and
 longest insertion delay. The model keeps only the latest arrival at an output, while the
 earliest arrival at ``mbox_hrdata``, fed through a read mux by several registers, comes up to
-about 1.63 ns sooner at the slow corner. The ``_min`` companion therefore takes each clock-to-output
+about 1.30 ns sooner at the slow corner. The ``_min`` companion therefore takes each clock-to-output
 table less that spread, and the chip reads both for a corner::
 
     read_liberty -corner slow -max saffron_dbg_slow.lib
@@ -435,11 +436,11 @@ Constraints. Each SDC is written by ``write_sdc`` from a session that reads the 
 constraint files as signed off, not a concatenation of them, with only its corner and that
 corner's SPEF loaded. It resolves every expression of the sources. The budgets count from the
 register nearest the corner's mean clock arrival, as at sign-off, which differs by corner.
-In release 2.0 these are ``u_mailbox.u_core_to_host.storage[89]$_DFF_P_/CLK``,
-``cfg_vector_base[18]$_DFF_PN0_/CLK`` and ``g_addr_cmp[5].u_comparator.cfg_mask[2]$_DFF_PN1_/CLK``
-for ``clk_sys`` at slow, typ and fast, and ``u_mailbox.u_host_to_core.storage[107]$_DFF_P_/CLK``,
-``u_mailbox.u_core_to_host.rd_gray_q[0]$_DFF_PN0_/CLK`` and
-``u_mailbox.u_host_to_core.storage[114]$_DFF_P_/CLK`` for ``jtag_tck``. The
+In release 2.1 these are ``g_addr_cmp[0].u_comparator.cfg_mask[24]$_DFF_PN1_/CLK``,
+``u_config.header_q[5]$_DFF_PN0_/CLK`` and ``g_data_cmp[0].u_comparator.txn_wdata[18]$_DFF_PN0_/CLK``
+for ``clk_sys`` at slow, typ and fast, and ``u_mailbox.u_host_to_core.u_wr_gray_sync.d[2]$_DFF_PN0_/CLK``,
+``u_mailbox.u_host_to_core.storage[41]$_DFF_P_/CLK`` and
+``u_mailbox.u_host_to_core.storage[37]$_DFF_P_/CLK`` for ``jtag_tck``. The
 register nearest the mean differs by corner, so one file for every corner would shift the
 budgets of some corners. The
 names are those of the final netlist, so a chip that times the block flat reads the file in
@@ -472,19 +473,19 @@ fails on a file that is missing or a line that it cannot read.
   flat timing. Each model figure must lie within 5 ps of the session's, with an output table
   read at its pin capacitance plus the block's 20 fF load.
 
-Results on release 2.0:
+Results on release 2.1:
 
 =======  =====================  ==================  ====================  ====================
 corner   port paths against     442 setup and       latest clock-to-      earliest clock-to-
          sign-off               hold figures        output, 90 tables     output, 90 tables
 =======  =====================  ==================  ====================  ====================
-slow     756, within 0.0 ps     within 0.0 ps       within 2.2 ps         within 2.2 ps
-typ      761, within 0.0 ps     within 0.0 ps       within 1.8 ps         within 1.8 ps
-fast     762, within 0.0 ps     within 0.0 ps       within 1.8 ps         within 1.8 ps
+slow     767, within 0.0 ps     within 0.0 ps       within 3.4 ps         within 3.4 ps
+typ      767, within 0.0 ps     within 0.0 ps       within 3.2 ps         within 3.2 ps
+fast     768, within 0.0 ps     within 0.0 ps       within 3.1 ps         within 3.1 ps
 =======  =====================  ==================  ====================  ====================
 
 The budget registers of all nine SDC files are sign-off's own (0.0 ps). The output tables read
-a lumped load where the session reduces the RC network, which accounts for their 2.2 ps. The
+a lumped load where the session reduces the RC network, which accounts for their 3.4 ps. The
 clock insertion arcs of the models are not compared.
 
 We ran the check on three bad copies of the views. With the fall setup of ``bus_haddr[3]`` in
@@ -511,15 +512,15 @@ The compact die is the level ``saffron_dbg_compact``, the same netlist laid out 
 slot (Saffron-DBG specification, section Compact floorplan). The ports, their functions and
 budgets, the clocks, resets, modes, test access and the ``IDCODE`` are those above, and chip
 integration tells the two dies apart by the ``IDCODE`` parameter alone. The figures that come
-from a layout are this section's, from the compact level's final database of run release-2.0
-(commit 096423e), which sign-off passed. Its hand-off views are in ``build/compact/views`` and
+from a layout are this section's, from the compact level's final database of run release-2.1
+(commit 0eac858), which sign-off passed. Its hand-off views are in ``build/compact/views`` and
 carry the same names as the first die's.
 
 * Outline: 1,752.00 x 1,168.02 um (2,046,371 um2, 85% of the first die), with the core
   inset by 10.08 um east and west and 11.34 um north and south.
-* Pins, on the same edges as before: 147 on the south edge between 20.6 and 1,496.6 um from
+* Pins, on the same edges as before: 147 on the south edge between 20.6 and 1,494.2 um from
   the west corner, with ``clk_sys`` at 846.2 um and ``rst_sys_n`` at 903.8 um, the six JTAG
-  pins on the north edge between 949.4 and 1,268.6 um, the freezes on the east edge at 211.7
+  pins on the north edge between 951.8 and 1,280.6 um, the freezes on the east edge at 211.7
   and 213.8 um from the south corner, and the 18 DFT ports on the west edge between 178.1 and
   213.8 um. The abstract gives every position.
 * Supply: five TopMetal1 bars per rail as before, 340.4 x 7.71 um, at y 1,159.31 to
@@ -546,18 +547,18 @@ reports:
 ==========================================  =====================================================
 figure                                      compact die
 ==========================================  =====================================================
-clock insertion delay after the             2.540, 2.818, 2.985 ns at slow; 1.565, 1.747,
-``clk_sys`` pin (earliest, mean, latest)    1.873 ns at typical; 1.017, 1.144, 1.261 ns at fast
-the same after the ``jtag_tck`` pin         1.209, 1.337, 1.390 ns; 0.756, 0.836, 0.874 ns;
-                                            0.503, 0.554, 0.582 ns
-port registers about the mean               0.167 ns (sign-off's ``port_skew_ns``)
-worst port budget slack at slow             +0.066 ns at ``bus_haddr[13]``, every other port more
-``scan_en`` in shift                        setup +18.518 ns at slow, hold +0.388 ns at fast
-static drop at the peak                     0.30% (3.61 mV) at sign-off's 50.4 mW, 0.51% scaled to
-                                            1.25 times the MBIST estimate of 68.4 mW
-decap in the free rows                      328.4 pF
-spare cells                                 784 logic cells in 56 groups, every logic cell within
-                                            123.8 um of a group; the spare map is among the views
+clock insertion delay after the             2.454, 2.715, 2.893 ns at slow; 1.509, 1.678,
+``clk_sys`` pin (earliest, mean, latest)    1.785 ns at typical; 0.979, 1.094, 1.175 ns at fast
+the same after the ``jtag_tck`` pin         1.276, 1.358, 1.495 ns; 0.797, 0.848, 0.937 ns;
+                                            0.529, 0.561, 0.623 ns
+port registers about the mean               0.177 ns (sign-off's ``port_skew_ns``)
+worst port budget slack at slow             +0.131 ns at ``jtag_tdo_oe``, every other port more
+``scan_en`` in shift                        setup +18.009 ns at slow, hold +0.439 ns at fast
+static drop at the peak                     0.30% (3.57 mV) at sign-off's 50.1 mW, 0.51% scaled to
+                                            1.25 times the MBIST estimate of 68.1 mW
+decap in the free rows                      336.0 pF
+spare cells                                 840 logic cells in 60 groups, every logic cell within
+                                            133.0 um of a group; the spare map is among the views
 ==========================================  =====================================================
 
 The same procedure for metal-only fixes applies, with the compact level's own spare map.
@@ -565,7 +566,7 @@ The same procedure for metal-only fixes applies, with the compact level's own sp
 What is open
 ------------
 
-Both dies of release 2.0 passed sign-off (SIGNOFF PASS in every mode) and the project's own
+Both dies of release 2.1 passed sign-off (SIGNOFF PASS in every mode) and the project's own
 checks. One target of the block stays open, and the chip should know of it:
 
 * MBIST misses 16 of 180 fault cases, coupling within a word between bits an even distance

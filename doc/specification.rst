@@ -1041,7 +1041,7 @@ report and from run compact-03, which placed the die and routed the placement gl
   tree step's pads above bank 1_2 also delayed the ``A_DOUT`` registers on the same branch,
   so a step before it takes tree pads out above the latest sinks, each only while no sink
   below it becomes earlier than the earliest one, until the sinks lie within 0.45 ns (run
-  release-2.0: ten pads, skew 0.445 ns).
+  release-2.1: five pads out and one bank clock buffer in, skew 0.439 ns).
 * Power grid: release 1.2's grid on the new outline, 23 pairs of TopMetal1 straps. An MX bank
   keeps its ``VDD!`` band at its north edge, where the Metal5 VDD stripes at 157 and 179 um from
   its south edge cross it, so the macro grid needs no change, and every bank gets the same

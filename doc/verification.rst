@@ -98,8 +98,8 @@ The sign-off configuration must name this file as the macro's model. Without it,
 bank that does not report, every run fails at its start with "SRAM enables cannot be checked".
 
 Each run prints ``FIGURE sram_checked_cycles`` and ``FIGURE sram_enabled_cycles``, the cycles
-checked and those with a bank enabled outside MBIST. In run release-2.0 the figures were the
-same on the RTL, on the synthesized netlist and on the routed netlist of the first die, and no
+checked and those with a bank enabled outside MBIST. In run release-2.1 the figures were the
+same on the RTL, on the synthesized netlists and on the routed netlists of both dies, and no
 cycle failed.
 
 =========================  ==============  ==============  ===========
@@ -111,7 +111,7 @@ run                        cycles checked  banks enabled   under MBIST
 ``test=mbist``             24,032          13              22,532
 ``test=jtag``              78,088          52              0
 ``test=window``            12,437          0               0
-``test=trace``             32,414          3,243           0
+``test=trace``             76,960          4,870           0
 ``test=halt``              56,441          0               0
 ``test=resets``            47,574          33              0
 ``test=random +seed=1``    3,421           21              0
@@ -178,6 +178,13 @@ the specification fixes, so ``test=jtag`` gained the checks described below the 
 the second sign-off of run release-2.0 it is caught: 27 of 30 and 19 of 20, with mutants 6, 27
 and 30 and, in control logic, 104 surviving. Mutants 27, 30 and 108 are the changes listed
 below as 25, 28 and 103.
+
+Release 2.1 changes the decoder's buffer claim, and the draw with it. Mutant 104 is caught by
+``test=trace`` since the check described below the table was added. In the sign-off of run
+release-2.1, on both dies, mutants 6 and 28 survived over all modules and none in control
+logic, so 28 of 30 and 20 of 20 were caught. The ``--release`` runs caught as many, with
+mutants 6 and 28 surviving on the first die and 6 and 31 on the compact die. Mutants 28 and 31
+are the changes listed below as 25 and 28.
 
 .. list-table::
    :header-rows: 1

@@ -360,6 +360,16 @@ macros) with its utilization, or the routed cell area.
      - 0
      - 0 (kit deck), 0 router violations, on both dies
      - 558,919 / 554,455 um2 of cells (sign-off)
+   * - `release-2.1 <release-2.1.rst>`_
+     - both dies with the decoder's buffer claim repaired, on a clean clone from an empty build
+       folder, to sign-off (SIGNOFF PASS on each with ``--record``, every own check passing,
+       ``--release`` passing)
+     - +0.131 / +0.068 (compact), func, slow, extracted
+     - 0
+     - +0.041 / +0.040 (fast)
+     - 0
+     - 0 (kit deck), 0 router violations, on both dies
+     - 561,981 / 552,860 um2 of cells (sign-off)
    * - `tap-fence <tap-fence.rst>`_
      - global placement, failed
      - none
@@ -377,7 +387,7 @@ TopMetal1 straps and edge bars red outlines, pins black).
 ``signoff.csv`` holds the main figures of the last full sign-off run. The sign-off command
 writes it when it runs with ``--record`` (``make signoff SIGNOFF_RECORD=--record``), and its
 record check compares later runs with it. The rows of ``saffron_dbg`` and
-``saffron_dbg_compact`` come from run release-2.0. The rows of ``saffron_dbg_eco`` come from
+``saffron_dbg_compact`` come from run release-2.1. The rows of ``saffron_dbg_eco`` come from
 run release-1.3 and belong to release 1.3's metal change, which runs at commit 2f90d93. The records of runs trunk-05 and
 tree-01, which the first cut of 1.2 and release 1.1 were compared with, are in the history of
 the file.
