@@ -37,7 +37,9 @@ sign-offs with the own checks about 40 more.
 Both levels gave SIGNOFF PASS at the first attempt, every own check passed, and the compact
 die's estimate correlation stayed pending at 0.130 ns. Neither die needed a change of scripts
 or settings. Sign-off's release bars then ran on the same builds at e37b910, which adds the
-records and the pictures.
+records and the pictures. Both gave SIGNOFF PASS, 29 checks passing on each with the record
+check 27 of 27. ``.ci/run`` passed on a fresh clone of 9a59d0e with an empty home folder in
+4.3 minutes.
 
 Results
 -------

@@ -175,8 +175,8 @@ lie in `build/views` and `build/compact/views`. The compact die's settings are
 `make checksums` writes a checksum of every stage's output, and `make runs/clock_tree.png`
 draws the clock trees, both from the build folder.
 
-`.ci/run` installs what is missing and runs `make ci`. On a fresh clone of 6270a34, with an
-empty home folder, it passed in 5.2 minutes, with mutants 6, 30 and 104 surviving.
+`.ci/run` installs what is missing and runs `make ci`. On a fresh clone of 9a59d0e, with an
+empty home folder, it passed in 4.3 minutes, with mutants 6 and 28 surviving.
 
 ## Documents
 
